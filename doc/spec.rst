@@ -54,7 +54,7 @@ Three operations are used at every narrowing:
 
 ``rnd(x, n)``
    round half up by n bits: ⌊(x + 2ⁿ⁻¹) / 2ⁿ⌋ for n ≥ 1, with an
-   arithmetic (flooring) shift.
+   arithmetic (flooring) shift, and rnd(x, 0) = x.
 ``sat_s(x, N)``
    clamp to [−2ᴺ⁻¹, 2ᴺ⁻¹ − 1].
 ``sat_u(x, N)``
@@ -62,6 +62,12 @@ Three operations are used at every narrowing:
 
 Every intermediate product and sum is exact (as wide as it needs) until one
 of these is applied.
+Some saturations below can never change a value, because the formats of
+their inputs bound the result: those of P, Q, A_Q, G, g, W′, sn, f, n, dφ,
+the denoiser's mean and variance, φ and the link variance.
+They are kept in the formulas to state the formats, and the RTL may leave
+them out.
+The lower clamps of A_I and of the link mean can't be reached either.
 
 .. list-table:: Formats of the main quantities
    :header-rows: 1
@@ -161,6 +167,8 @@ unsigned N-bit integer that stands for a value in units of 2⁻ᶠᵒ.
    and sat_u(rnd(T[i], −s), N) for s < 0.
 
 The table gives about nine bits of relative accuracy.
+Note that a power of two is not inverted exactly unless s ≤ −2, because
+T[0] is 1022 and not 1024 (τ = 0.5 gives ρ = 511/256).
 Its four uses are listed below.
 
 .. list-table:: Reciprocals
@@ -214,7 +222,7 @@ Residual (``residual_unit``)
 The residual bank word holds Z′ = sat_s(rnd(z, 2), 12) (s12.8) for I and Q
 and ρ in a 10-bit floating form (e, mₑ), so that it fits the 34-bit macro.
 
-Encoding of ρ (an integer R in units of 2⁻⁸, taken as 4 if it is below 4):
+Encoding of ρ (an integer R in units of 2⁻⁸, at least 4 for every τ):
 L is the position of the leading one of R.
 For L < 6 the seven-bit value is V = R·2⁶⁻ᴸ, and for L ≥ 6 it is
 V = rnd(R, L − 6).
@@ -272,9 +280,11 @@ Denoiser (``qam_denoiser``)
 
 QAM is separable, so the I and Q parts of mₖ are denoised alone, each as
 PAM with L levels, and the variances add.
-The posterior of each part is approximated by its two nearest levels,
-whose log-likelihood ratio λ = 2d(m − mid)/f is looked up in a logistic
-table.
+The posterior of each part is approximated by its two nearest levels.
+Their log-likelihood ratio is λ = 4c(m − mid)/f, where c = C·2⁻¹⁰ is half
+the level spacing and f is the variance of the complex estimate (f/2 in
+each part), and the probability of the upper level is looked up in a
+logistic table.
 The constants are below (C is 2¹⁰ times the level spacing's half, and
 D2 = ⌊4C²/2⁸ + 0.5⌋).
 

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
+Rows R14 to R18 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At D = 8 the last slot's rows 11 to 15 of one iteration are written to
+       a residual bank in the same cycles as the next iteration reads slot 0
+       from it, on single-port macros.
+     - serious
+     - Those five rows go to a register bypass and are read from there.
+     - The one-access-per-cycle assertion in every SRAM wrapper, in every
+       bench run. The workload run checks every RE bit-exact, so the bypassed
+       rows are checked at every iteration boundary.
+   * - R2
+     - The last message of a batch forms about 30 cycles after the next
+       batch is due, and waiting for room costs throughput, while not
+       waiting loses messages when credits are withheld.
+     - serious
+     - Two messages per slot, one per batch parity (R17). A batch waits only
+       for the messages of the batch two before it.
+     - The workload run (``cycles_per_re`` at most 64) and the
+       ``dn_withheld`` run.
+   * - R3
+     - Copy B, the sample bank and a prior slot are still read after the
+       next batch starts, while loading two batches ahead may begin at once.
+     - serious
+     - Each bank's write side opens only after its own last read, and the
+       input is held off until then.
+     - The SRAM assertions, and the workload run with every input always
+       valid.
+   * - R4
+     - One stage held a product, an add, rounding, saturation and two
+       reciprocals, about 1.1 ns at SS.
+     - serious
+     - The bank keeps zₘ and ρₘ, read early, so wₘ′ is formed before the sum
+       arrives and wₘ = ρₘzₘ has its own stage (15 cycles with one spare).
+     - The latency assertion in the RTL, placed timing at SS, and the stage
+       table of the residual path.
+   * - R5
+     - Spine flops on a column branch arrive 120 to 160 ps before the tile's
+       flops against 100 ps of skew.
+     - serious
+     - Each tile's clock pin is reached earlier by the tile's own insertion
+       delay. Budgets of 230 ps trunk, 300 ps tile and 65 ps margin.
+     - The project's insertion and skew script over all flops of both
+       levels, and flat timing (not run yet).
+   * - R6
+     - A tile synthesized at 21,000 cells grows by scan, repair and the tree,
+       so a 70 × 57 um tile would route at 69 to 81%.
+     - serious
+     - D is chosen from the placed tile's cell count, and the outline is set
+       from the routed tile at 58%.
+     - The floorplan check script and the table of placed cells in runs/.
+   * - R7
+     - After ``rst_n`` alone the receiver over- or under-credits the sender,
+       and users land on the wrong tile.
+     - serious
+     - ``_active`` from each receiver, ``_first`` on user 0.
+     - The ``rst_n`` run.
+   * - R8
+     - After ``rst_n`` alone the configuration may not reload, and after
+       ``hresetn`` alone reset values could reach a batch in flight.
+     - serious
+     - The configuration is captured at batch start and travels with the
+       batch. The ``clk`` side reloads by a level after its reset and keeps
+       its shadow through ``hresetn``.
+     - The ``rst_n``, ``hresetn`` and ``cfg_change`` runs.
+   * - R9
+     - At the end of a burst some REs never start, and the first node of a
+       chain never starts.
+     - serious
+     - ``smp_last`` starts a partial batch with masked slots, and a first
+       node takes the ``PRIOR`` register.
+     - The ``partial_first`` run.
+   * - R10
+     - A flop on the tile's ``scan_en`` would shift on the capture edge.
+     - minor
+     - The scan ports have no tile-side flop.
+     - The scan shift simulation (not written yet).
+   * - R11
+     - Port registers must sit within 45 ps of the mean arrival, ready
+       outputs read 1 at the first edge of a reset, and the reset
+       synchronizers have no scan twin.
+     - minor
+     - Port registers balanced to the mean, ready outputs gated by the
+       synchronized reset, synchronizers bypassed by ``scan_mode`` and kept
+       out of the chains.
+     - Sign-off's clocks check, the ``rst_n`` run, and the four-state reset
+       simulation (not written yet).
+   * - R12
+     - Side by side, one bank of a copy faces the other bank's blockage with
+       all its pins.
+     - minor
+     - The two banks of a copy face each other across a channel of about
+       10 um.
+     - The floorplan check script and the top's layout picture.
+   * - R13
+     - Measured per RE, the gap between messages is 16 or 400 cycles, never
+       64.
+     - minor
+     - ``cycles_per_re`` is measured between first beats of batches k ≥ 2
+       apart, in steady state.
+     - The workload run and the goal on ``bench_cycles_per_re``.
+   * - R14
+     - A reset of the sending node alone clears its credits, while the
+       receiver never grants them again, and the chain hangs.
+     - serious
+     - Each sender drives ``_tx_active``. While it is low the receiver
+       counts no credits held and drops a partial RE, and when it rises the
+       receiver grants its free entries afresh.
+     - The ``up_reset`` and ``rst_n`` runs.
+   * - R15
+     - Channel rows running ahead of the samples are written into the wrong
+       batch and slot once ``smp_last`` cuts a batch short.
+     - serious
+     - Rows and priors of an RE are taken only after its last sample, and
+       only into the slot whose samples carry the same RE number.
+     - The ``partial_first`` run, with the channel source ahead.
+   * - R16
+     - After a reset of one node, priors are paired with the wrong REs, and
+       a reset in mid-RE misnumbers channel rows, with no error.
+     - serious
+     - RE numbers on samples, rows and both links, and ``_first`` on every
+       input. Whole REs are discarded until all inputs present the same
+       number.
+     - The ``up_reset`` and ``rst_n`` runs.
+   * - R17
+     - A downstream reset while messages wait lets the running batch
+       overwrite them in all eight tiles.
+     - serious
+     - Two messages per slot, by batch parity, and a batch starts only when
+       every message of the batch two before it has been sent.
+     - The ``dn_reset`` and ``dn_withheld`` runs.
+   * - R18
+     - An asynchronous reset assertion reaches running neighbours through
+       the gated ready outputs in their setup window.
+     - serious
+     - The reset synchronizers synchronize assertion as well as release, so
+       the outputs change only at clock edges.
+     - The ``rst_n`` run, which asserts the reset between edges and checks
+       that the outputs move only at edges.
