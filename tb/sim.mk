@@ -1,0 +1,51 @@
+# Testbench on the RTL with Verilator, one run per test
+
+SIM_DIR := build/sim
+SIM_TOP := speke_det_tb
+SIM_BIN := $(SIM_DIR)/obj/V$(SIM_TOP)
+SIM_PERIOD_NS := 0.9042
+SIM_JOBS ?= 4
+
+SIM_RTL := rtl/speke_pkg.sv $(filter-out rtl/speke_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
+SIM_BENCH := $(filter-out tb/$(SIM_TOP).sv,$(sort $(wildcard tb/*.sv))) tb/$(SIM_TOP).sv
+
+SIM_TESTS := workload qpsk qam16 backpressure dn_withheld rst_n hresetn cfg_change \
+             partial_first up_reset dn_reset edge
+
+SIM_VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
+                       --top-module $(SIM_TOP) -j $(SIM_JOBS) -O2 \
+                       -CFLAGS -O2 -Mdir $(SIM_DIR)/obj -o V$(SIM_TOP)
+
+.PHONY: sim sim-build
+
+sim-build: $(SIM_BIN)
+
+$(SIM_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/sim.mk
+	@mkdir -p $(SIM_DIR)
+	verilator $(SIM_VERILATOR_FLAGS) $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
+
+# A run passes when its last line before the simulator's own report is BENCH PASS
+sim: $(SIM_BIN)
+	@failed=0; total=0; \
+	for test in $(SIM_TESTS); do \
+	  log=$(SIM_DIR)/$$test.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BIN) +test=$$test +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(awk -v a=$$start -v b=$$end 'BEGIN { printf "%.2f", b - a }'); \
+	  total=$$(awk -v a=$$total -v b=$$seconds 'BEGIN { printf "%.2f", a + b }'); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  cycles=$$(awk '$$1 == "FIGURE" && $$2 == "cycles" { print $$3 }' $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	     && ! grep -qE 'BENCH FAIL|%Error|%Fatal|Assertion failed' $$log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; failed=1; \
+	  fi; \
+	  printf '%-14s %s  %8s cycles  %6s s\n' $$test $$result "$$cycles" $$seconds; \
+	done; \
+	echo "total run time $$total s"; \
+	exit $$failed
