@@ -273,6 +273,9 @@ Receiver rules (``up_link_rx``):
   the sender holds credits.
   It has 16 entries, two REs.
 * After the link opens, beats are discarded until one with ``up_first``.
+* Both sides count credits and take beats only from the cycle after they
+  see the link open, so a credit or beat that was on the wires in the last
+  cycle of a reset is dropped.
 
 So a reset on either side loses at most the beats in flight and the RE that
 they belong to, and the link restarts with exactly the receiver's free
@@ -433,16 +436,24 @@ Each batch captures the shadow when it starts, so one RE never sees two
 configurations.
 
 After a reset of the ``clk`` domain alone the shadow is invalid, and the
-``clk`` side requests a reload with a level until the ``hclk`` side has sent
-its registers.
+``clk`` side requests a reload with a level.
+The reload sends ``CTRL`` and the copy of ``NOISE`` and ``PRIOR`` taken at
+the last ``CTRL`` write, exactly as a write to ``CTRL`` would, and no batch
+starts until it has arrived.
 While ``hresetn`` alone is asserted the ``clk`` side keeps its shadow.
+A reload after ``hresetn`` sends the reset values, since the registers and
+their copy were reset.
 The transfer register is not reset, so a handshake that meets ``hresetn``
 never delivers a half-changed value.
+A request that meets a reset of the receiving side is acknowledged without
+a load, and the reload then fetches the configuration.
 
 ``STATUS`` and ``COUNT`` are copied from the ``clk`` domain by a second
 handshake that repeats continuously, so a read sees values at most a few
 cycles old.
 The counters wrap.
+After ``hresetn`` both read zero until the first copy arrives.
+During ``rst_n`` they hold the last copy taken before the reset.
 
 ``det_tile`` ports
 ------------------

@@ -343,17 +343,17 @@ the denoiser must finish.
 Each tile finishes one slot every 16 cycles, so its fuse and denoiser are
 sequential with an initiation interval of 16 cycles.
 
-.. list-table:: Residual path stages (cycle after the copy A read)
+.. list-table:: Residual path stages (edge after the copy A read)
    :header-rows: 1
 
-   * - Cycle
-     - Step
+   * - Edge
+     - Registered
      - Place
    * - 1
-     - row registered beside the macro pins
+     - copy A row, beside the macro pins
      - spine
    * - 2
-     - row slices broadcast to the eight tiles
+     - row slices and ``ctl_*``, broadcast to the eight tiles
      - spine
    * - 3
      - tile input register
@@ -362,25 +362,27 @@ sequential with an initiation interval of 16 cycles.
      - P and Q products
      - tile
    * - 5
-     - tile output register
-     - tile
+     - tile output register; sample and residual bank reads issued
+     - tile, spine centre
    * - 6
-     - column sum of the north and south tile
-     - spine column node
+     - column sums of the north and south tile; y and the residual word
+     - spine column node, spine centre
    * - 7
-     - sum of all eight; W′ decoded from the residual bank
+     - sum of all eight; (64 + mₑ)·Z′ and the exponent; σ² of the batch
      - spine centre
    * - 8
-     - y − p, σ² + qs and qs·W′
+     - W′ rounded and saturated; y − p; qs; τ
      - spine centre
    * - 9
-     - z rounded and saturated, reciprocal of τ
+     - qs·W′; ρ = recip(τ); copy B read issued
      - spine centre
    * - 10
-     - w = ρ·z
+     - z rounded and saturated, and written to the residual bank or the
+       bypass; copy B row beside its macro pins
      - spine centre
    * - 11
-     - w and ρ broadcast, with the copy B row (read at cycle 9)
+     - w = ρ·z rounded and saturated into the broadcast registers, with ρ,
+       the copy B row slices, ``bp_*`` and ``cfg_mod``
      - spine
    * - 12
      - tile input register
@@ -394,6 +396,12 @@ sequential with an initiation interval of 16 cycles.
    * - 15
      - accumulate
      - tile
+
+No stage holds more than one multiply.
+The W′ decode is split over edges 7 and 8, and ρ·z goes straight into the
+broadcast registers, because the first cut of the table (decode in one
+stage, and a saturation ahead of a multiply) failed timing at SS by 53 and
+67 ps.
 
 A batch starts when all of the following hold: its inputs are loaded (each
 slot has its samples, and its channel rows and prior or a mask), every
@@ -432,8 +440,10 @@ Memories
 The word address in every bank is 16·slot + row, at most 16·D − 1 (191).
 Channel rows are written into the A and B banks of the same parity at once.
 A bank is written for batch n + 2 only after batch n's last read of it.
-Copy A is last read at cycle 64·D − 1, copy B at cycle 9 of the next batch,
-and a sample bank at cycle 7 of the next batch.
+Copy A is last read at cycle 64·D − 1, copy B at cycle 8 of the next batch,
+and a sample bank at cycle 4 of the next batch.
+Loading a batch takes 17·D cycles at full rate, because ``smp_ready`` is low
+for one cycle after each antenna 15 while the slot table moves on.
 
 At each iteration boundary the last slot's rows 11 to 15 would be written
 to a residual bank in the cycles in which the next iteration reads rows 0

@@ -249,11 +249,11 @@ module chn_feeder
 
   // checks
   skid_room: assert property (@(posedge clk) disable iff (!rst_n)
-      take |-> in_free || !hold_valid)
+      !take || in_free || !hold_valid)
     else $error("chn_feeder: channel beat taken with both registers full");
 
   no_rows_waiting: assert property (@(posedge clk) disable iff (!rst_n)
-      write_row |-> !chn_bank_busy[load_parity])
+      !write_row || !chn_bank_busy[load_parity])
     else $error("chn_feeder: row written to a bank that is still read");
 
 endmodule

@@ -3,10 +3,10 @@
 // A batch starts once the loading batch is complete, the messages of the
 // batch two before it have left, the previous batch has issued all of its
 // 64·D rows and the configuration shadow is valid and enabled. Rows are then
-// issued one per cycle, slot after slot and iteration after iteration, and a
-// tag pipeline carries each row's slot, row, iteration and batch parity to
-// the cycle at which a memory, a broadcast register or the tiles need it.
-// Stage k of the pipeline is loaded at the k-th edge after the copy A read.
+// issued one per cycle, slot after slot and iteration after iteration. A tag
+// pipeline, whose stage k is loaded at the k-th edge after the copy A read,
+// carries each row's slot, row, iteration and batch parity to the cycle at
+// which a memory, a broadcast register or the tiles need them.
 module loop_sched
   import speke_pkg::*;
 (
@@ -194,15 +194,15 @@ module loop_sched
   logic [1:0]  config_clk;
 
   for (genvar p = 0; p < 2; p++) begin : g_config
+    logic [15:0] noise_q;
+    logic [1:0]  mod_q;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (batch_start && (load_parity == 1'(p))),
       .test_enable (scan_en),
       .gated_clk   (config_clk[p])
     );
-
-    logic [15:0] noise_q;
-    logic [1:0]  mod_q;
 
     always_ff @(posedge config_clk[p]) begin
       noise_q <= cfg_noise;
@@ -238,7 +238,7 @@ module loop_sched
     end
   end
 
-  // the count is added one cycle after the start
+  // start pulse, and the masked count added one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_push <= 1'b0;
@@ -323,12 +323,12 @@ module loop_sched
     else $error("loop_sched: RESIDUAL_LATENCY %0d is above 16", RESIDUAL_LATENCY);
 
   latency_match: assert property (@(posedge clk) disable iff (!rst_n)
-      bp_valid |-> ($past({issue_valid, issue_parity, issue_iter, issue_slot, issue_row}, RESIDUAL_LATENCY - TILE_BP_STAGES + 1)
+      !bp_valid || ($past({issue_valid, issue_parity, issue_iter, issue_slot, issue_row}, RESIDUAL_LATENCY - TILE_BP_STAGES + 1)
                     == {1'b1, bp_parity, bp_iter, bp_slot, bp_row}))
     else $error("loop_sched: back-projection row does not reach the accumulators %0d cycles after its copy A read", RESIDUAL_LATENCY);
 
   start_when_loaded: assert property (@(posedge clk) disable iff (!rst_n)
-      batch_start |-> !smp_bank_busy[load_parity] && !chn_bank_busy[load_parity])
+      !batch_start || (!smp_bank_busy[load_parity] && !chn_bank_busy[load_parity]))
     else $error("loop_sched: batch started on a bank that is still read");
 
 endmodule

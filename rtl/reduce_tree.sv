@@ -1,4 +1,4 @@
-// Eight-way sums of the forward products: a node per tile column, then the centre
+// Eight-way sums of the forward products, by tile column and then at the centre
 module reduce_tree
   import speke_pkg::*;
 (
@@ -54,22 +54,21 @@ module reduce_tree
     assign column_q[c] = node_q;
   end
 
-  // centre sum
-  logic signed [18:0] total_p_i;
-  logic signed [18:0] total_p_q;
-  logic        [18:0] total_q;
+  // centre sum, as a balanced tree
+  logic signed [17:0] west_p_i;
+  logic signed [17:0] west_p_q;
+  logic        [17:0] west_q;
+  logic signed [17:0] east_p_i;
+  logic signed [17:0] east_p_q;
+  logic        [17:0] east_q;
   logic               final_clk;
 
-  always_comb begin
-    total_p_i = '0;
-    total_p_q = '0;
-    total_q = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      total_p_i = total_p_i + 19'(column_p_i[c]);
-      total_p_q = total_p_q + 19'(column_p_q[c]);
-      total_q = total_q + 19'(column_q[c]);
-    end
-  end
+  assign west_p_i = 18'(column_p_i[0]) + 18'(column_p_i[1]);
+  assign west_p_q = 18'(column_p_q[0]) + 18'(column_p_q[1]);
+  assign west_q = 18'(column_q[0]) + 18'(column_q[1]);
+  assign east_p_i = 18'(column_p_i[2]) + 18'(column_p_i[3]);
+  assign east_p_q = 18'(column_p_q[2]) + 18'(column_p_q[3]);
+  assign east_q = 18'(column_q[2]) + 18'(column_q[3]);
 
   clock_gate u_final_gate (
     .clk         (clk),
@@ -79,9 +78,9 @@ module reduce_tree
   );
 
   always_ff @(posedge final_clk) begin
-    sum_p_i <= total_p_i;
-    sum_p_q <= total_p_q;
-    sum_q <= total_q;
+    sum_p_i <= 19'(west_p_i) + 19'(east_p_i);
+    sum_p_q <= 19'(west_p_q) + 19'(east_p_q);
+    sum_q <= 19'(west_q) + 19'(east_q);
   end
 
 endmodule

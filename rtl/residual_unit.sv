@@ -1,12 +1,11 @@
-// Residual, reciprocal and broadcast of w and rho for every antenna row
+// Residual, reciprocal and the w and rho broadcast for every antenna row
 //
-// A row's previous residual word is read two cycles ahead of its sums, and W'
-// is rebuilt from it over stages 7 and 8, so that no stage holds more than one
-// multiply. The new word (Z' and rho in float form) goes to the bank of its
-// iteration parity at edge 10, except for rows 11 to 15 of the last slot, whose
-// writes would meet the next iteration's first reads of slot 0; a five-entry
-// register bypass holds those. Stage names give the edge, counted from the
-// row's copy A read, at which a register is loaded.
+// The residual path runs from stage 7 to stage 11, where stage k is loaded at
+// the k-th edge after the row's copy A read. The previous residual word is read
+// at edge 5 and W' is rebuilt from it over stages 7 and 8, so that no stage
+// holds more than one multiply. New words go to the bank of their iteration
+// parity at edge 10, except rows 11 to 15 of the last slot, which would meet the
+// next iteration's first reads of slot 0 and are kept in a five-entry bypass.
 module residual_unit
   import speke_pkg::*;
 (
@@ -203,6 +202,8 @@ module residual_unit
   logic signed [28:0] product_q;
   logic signed [19:0] partial_i;
   logic signed [19:0] partial_q;
+  logic signed [19:0] partial_round_i;
+  logic signed [19:0] partial_round_q;
   logic [15:0]        rho;
 
   assign onsager_i = $signed({1'b0, qs}) * w_prev_i;
@@ -225,12 +226,15 @@ module residual_unit
     .gated_clk   (stage9_clk)
   );
 
-  // Only bits 35:7 of qs·W' are kept, the rounding bit and above.
+  // Only bits 35:7 of qs·W' are kept, the rounding bit and above. y - p
+  // also goes on with 2 added, the rounding constant of Z'.
   always_ff @(posedge stage9_clk) begin
     product_i <= onsager_i[35:7];
     product_q <= onsager_q[35:7];
     partial_i <= difference_i;
     partial_q <= difference_q;
+    partial_round_i <= difference_i + 20'sd2;
+    partial_round_q <= difference_q + 20'sd2;
     rho <= reciprocal;
   end
 
@@ -245,13 +249,18 @@ module residual_unit
   logic signed [15:0] z_q;
   logic [15:0]        rho_out;
 
+  logic signed [28:0] word_sum_i;
+  logic signed [28:0] word_sum_q;
+
   // rnd(qs·W', 8) is the kept product halved, plus its rounding bit
   assign z_sum_i = 30'(partial_i) + 30'(product_i >>> 1) + 30'(product_i[0]);
   assign z_sum_q = 30'(partial_q) + 30'(product_q >>> 1) + 30'(product_q[0]);
+  assign word_sum_i = 29'(partial_round_i) + 29'(product_i >>> 1) + 29'(product_i[0]);
+  assign word_sum_q = 29'(partial_round_q) + 29'(product_q >>> 1) + 29'(product_q[0]);
 
-  // Z' is taken from the unsaturated sum, which gives the same value and
-  // keeps the saturation off the path to the bank pins.
-  assign new_word = {encode_rho(rho), bank_z(z_sum_q), bank_z(z_sum_i)};
+  // Z' = sat_s(rnd(z, 2), 12) is taken from the unsaturated sum, which gives
+  // the same value and keeps the saturation of z off the path to the bank.
+  assign new_word = {encode_rho(rho), bank_z(word_sum_q), bank_z(word_sum_i)};
 
   // iteration 3 leaves no word, no later iteration reads it
   assign write_word = tag_valid[9] && (tag_iter[9] != 2'd3);
@@ -302,8 +311,8 @@ module residual_unit
   logic signed [32:0] scaled_q;
   logic               stage11_clk;
 
-  assign scaled_i = $signed({1'b0, rho_out}) * z_i;
-  assign scaled_q = $signed({1'b0, rho_out}) * z_q;
+  assign scaled_i = $signed({1'b0, rho_out}) * z_i + 33'sd512;
+  assign scaled_q = $signed({1'b0, rho_out}) * z_q + 33'sd512;
 
   clock_gate u_stage11_gate (
     .clk         (clk),
@@ -320,8 +329,9 @@ module residual_unit
 
   // arithmetic
 
-  // W' = sat_s(rnd(X·2^(e - 12)), 20) for X = (64 + m)·Z'. Scaling X by
-  // 2^3 first turns every exponent into one rounding right shift.
+  // W' = sat_s(rnd(X·2^(e - 12)), 20) for X = (64 + m)·Z'. With X shifted
+  // up by four bits, every exponent becomes a right shift by 15 - e followed
+  // by one rounding halving.
   function automatic logic signed [19:0] scale_w(
     input logic signed [18:0] product,
     input logic        [3:0]  exponent
@@ -349,10 +359,10 @@ module residual_unit
     end
   endfunction
 
-  // sat_s(rnd(x, 10), 20)
+  // sat_s(x >> 10, 20) of a product that already holds the rounding constant
   function automatic logic signed [19:0] round_w(input logic signed [32:0] value);
     logic signed [23:0] rounded;
-    rounded = 24'((value + 33'sd512) >>> 10);
+    rounded = 24'(value >>> 10);
     if (rounded > 24'sd524287) begin
       round_w = 20'sd524287;
     end else if (rounded < -24'sd524288) begin
@@ -362,13 +372,13 @@ module residual_unit
     end
   endfunction
 
-  // Z' = sat_s(rnd(z, 2), 12)
-  function automatic logic [11:0] bank_z(input logic signed [29:0] value);
-    logic signed [28:0] rounded;
-    rounded = 29'((value + 30'sd2) >>> 2);
-    if (rounded > 29'sd2047) begin
+  // sat_s(x >> 2, 12) of a sum that already holds the rounding constant
+  function automatic logic [11:0] bank_z(input logic signed [28:0] value);
+    logic signed [26:0] rounded;
+    rounded = 27'(value >>> 2);
+    if (rounded > 27'sd2047) begin
       bank_z = 12'h7FF;
-    end else if (rounded < -29'sd2048) begin
+    end else if (rounded < -27'sd2048) begin
       bank_z = 12'h800;
     end else begin
       bank_z = rounded[11:0];
@@ -378,25 +388,25 @@ module residual_unit
   // rho as (e, m): V = rnd(R·2^6, L) for the leading one L of R = max(rho, 4)
   function automatic logic [9:0] encode_rho(input logic [15:0] value_rho);
     logic [15:0] clamped;
-    logic [3:0]  lead;
+    logic [3:0]  leading_one;
     logic [22:0] shifted;
     logic [7:0]  value;
     logic [3:0]  exponent;
     logic [5:0]  mantissa;
     clamped = (value_rho < 16'd4) ? 16'd4 : value_rho;
-    lead = 4'd0;
+    leading_one = 4'd0;
     for (int i = 0; i < 16; i++) begin
       if (clamped[i]) begin
-        lead = 4'(i);
+        leading_one = 4'(i);
       end
     end
-    shifted = ({clamped, 7'd0} >> lead) + 23'd1;
+    shifted = ({clamped, 7'd0} >> leading_one) + 23'd1;
     value = shifted[8:1];
     if (value[7]) begin
-      exponent = lead - 4'd1;
+      exponent = leading_one - 4'd1;
       mantissa = 6'd0;
     end else begin
-      exponent = lead - 4'd2;
+      exponent = leading_one - 4'd2;
       mantissa = value[5:0];
     end
     encode_rho = {exponent, mantissa};

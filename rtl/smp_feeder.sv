@@ -1,11 +1,11 @@
 // Sample input, sample-bank writes and the slot table of the loading batch
 //
-// Samples fill the slots of the loading batch in order, bank = batch parity.
-// The slot table keeps each slot's RE number and whether its rows and prior
-// arrived or were masked, and offers the oldest RE still waiting for each to
-// the row and prior matchers. smp_ready is decided a cycle ahead, so it drops
-// for one cycle after antenna 14 of every RE. The beat after antenna 15 may
-// then belong to the next batch and never reaches a closed table.
+// Samples fill the slots of the loading batch in order, into the sample bank
+// of the batch's parity. The slot table keeps each slot's RE number and
+// whether its rows and prior arrived or were masked, and offers the oldest RE
+// still waiting for each to the row and prior matchers. smp_ready is decided
+// a cycle ahead, so it stays low for one cycle behind antenna 15 of every RE,
+// in case that beat closes the batch.
 module smp_feeder
   import speke_pkg::*;
 (
@@ -166,14 +166,14 @@ module smp_feeder
   logic [D-1:0] slot_re_clk;
 
   for (genvar s = 0; s < D; s++) begin : g_slot_re
+    logic [15:0] re_q;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (start_re && (filled == SLOT_BITS'(s))),
       .test_enable (scan_en),
       .gated_clk   (slot_re_clk[s])
     );
-
-    logic [15:0] re_q;
 
     always_ff @(posedge slot_re_clk[s]) begin
       re_q <= beat_re;
@@ -298,19 +298,19 @@ module smp_feeder
 
   // checks
   beat_into_open_table: assert property (@(posedge clk) disable iff (!rst_n)
-      beat_valid |-> !closed && !smp_bank_busy[load_parity])
+      !beat_valid || (!closed && !smp_bank_busy[load_parity]))
     else $error("smp_feeder: sample beat taken while the loading batch is closed");
 
   row_pulse_pending: assert property (@(posedge clk) disable iff (!rst_n)
-      (row_done || row_mask) |-> row_pending && !(row_done && row_mask))
+      !(row_done || row_mask) || (row_pending && !(row_done && row_mask)))
     else $error("smp_feeder: row pulse with no RE waiting for rows");
 
   prior_pulse_pending: assert property (@(posedge clk) disable iff (!rst_n)
-      (pe_done || pe_mask) |-> (prior_ptr < filled) && !(pe_done && pe_mask))
+      !(pe_done || pe_mask) || ((prior_ptr < filled) && !(pe_done && pe_mask)))
     else $error("smp_feeder: prior pulse with no RE waiting for a prior");
 
   start_closed: assert property (@(posedge clk) disable iff (!rst_n)
-      batch_start |-> load_done)
+      !batch_start || load_done)
     else $error("smp_feeder: batch started before it was loaded");
 
 endmodule

@@ -1,4 +1,4 @@
-// Speke-DET detector node: eight user tiles around the spine
+// Speke-DET detector node, eight user tiles around the spine
 module speke_det
   import speke_pkg::*;
 (
