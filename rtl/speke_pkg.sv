@@ -1,7 +1,7 @@
 // Speke-DET parameters shared by both levels
 package speke_pkg;
 
-  localparam int RE_INTERLEAVE = 8;
+  localparam int RE_INTERLEAVE = 6;
 
   localparam int SLOT_BITS = 4;
   localparam int ROWS = 16;
