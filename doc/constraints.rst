@@ -94,10 +94,11 @@ per 100 um.
      - Estimate
      - Budget
    * - Outside
-     - spine flop, then up to 250 um of repeated route to the farthest pin
+     - spine flop, then up to 300 um of repeated route to the farthest pin
        (channel slices from copy A to column 3, and the wₘ and ρₘ broadcast
-       from the spine centre)
-     - about 290 ps
+       from the spine centre), with a third more for the broadcast tree and
+       detours
+     - about 340 ps
      - 630 ps
    * - Inside
      - input buffer, a few um of wire and the port flop's setup, or the port
@@ -111,7 +112,8 @@ The tile's views are written once and placed eight times, so its share is
 fixed now and generous enough for port flops that sit a few rows away from
 the edge.
 The rest of the slack goes to the spine, whose routes depend on the top's
-floorplan and can come out at twice our estimate before they fail.
+floorplan (the first placed top is 392 um wide) and can come out at nearly
+twice our estimate before they fail.
 The minimum delays are 0, which leaves the spine flop's own clock to output
 (27 ps at the fast corner) as hold margin.
 The tile's ``rst_n`` comes from the spine's reset pipeline and has the same

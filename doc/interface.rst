@@ -233,8 +233,13 @@ difference):
 * c older than E: the 16 rows are accepted and discarded.
 * c newer than E: slot E is masked (its rows will never come), and c is
   compared with the next such RE.
-  If there is none, ``chn_ready`` stays low until the samples of another RE
-  are complete.
+  If there is none, the row is held in the feeder and ``chn_ready`` stays
+  low until the samples of another RE are complete.
+
+The feeder reads a row's number from a two-entry holding register, so it
+may take up to two rows of an RE before that RE's samples are complete.
+Those rows wait in the register and are matched as above once the samples
+arrive, so the order of samples and rows at the ports is free.
 
 ``smp_ready`` is low while the sample bank of the batch being loaded is
 still read by the batch two before it, or the batch is full and not yet

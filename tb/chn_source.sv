@@ -21,6 +21,7 @@ module chn_source #(
   int           re_limit;
   int           gap_percent;
   bit           junk_before [MAX_RES];
+  bit           omit [MAX_RES];
 
   // Row list, with the junk rows that the design must discard
   logic [127:0] list_data [MAX_BEATS];
@@ -31,6 +32,7 @@ module chn_source #(
 
   int           accepted [MAX_RES];
   longint       first_accept [MAX_RES];
+  longint       last_accept [MAX_RES];
   int           beat;
 
   initial begin
@@ -45,8 +47,10 @@ module chn_source #(
     beat = 0;
     for (int i = 0; i < MAX_RES; i++) begin
       junk_before[i] = 1'b0;
+      omit[i] = 1'b0;
       accepted[i] = 0;
       first_accept[i] = 0;
+      last_accept[i] = 0;
     end
     for (int i = 0; i <= MAX_RES; i++)
       re_start[i] = 0;
@@ -70,7 +74,8 @@ module chn_source #(
   endtask
 
   // An RE marked for junk is preceded by a stray row without chn_first, all rows of an
-  // RE that is already done and the RE cut short after four rows, all with inverted data
+  // RE that is already done and the RE cut short after four rows, all with inverted data.
+  // The rows of an omitted RE never come, so the design must mask its slot.
   task automatic build();
     int count;
 
@@ -86,8 +91,10 @@ module chn_source #(
         for (int row = 0; row < 4; row++)
           add(~rows[i * 16 + row], row == 0, i, -1, count);
       end
-      for (int row = 0; row < 16; row++)
-        add(rows[i * 16 + row], row == 0, i, i, count);
+      if (!omit[i]) begin
+        for (int row = 0; row < 16; row++)
+          add(rows[i * 16 + row], row == 0, i, i, count);
+      end
     end
     re_start[re_count] = count;
   endtask
@@ -107,6 +114,7 @@ module chn_source #(
       if (owner >= 0) begin
         if (accepted[owner] == 0)
           first_accept[owner] <= cycle;
+        last_accept[owner] <= cycle;
         accepted[owner] <= accepted[owner] + 1;
       end
       next_beat = beat + 1;

@@ -34,6 +34,7 @@ module smp_source #(
 
   int          accepted [MAX_RES];
   longint      first_accept [MAX_RES];
+  longint      last_accept [MAX_RES];
   int          beat;
   int          pause;
 
@@ -55,6 +56,7 @@ module smp_source #(
       junk_before[i] = 1'b0;
       accepted[i] = 0;
       first_accept[i] = 0;
+      last_accept[i] = 0;
     end
     for (int i = 0; i <= MAX_RES; i++)
       re_start[i] = 0;
@@ -99,6 +101,12 @@ module smp_source #(
     re_start[re_count] = count;
   endtask
 
+  // End a burst at an RE during the run, before its last antenna is on offer
+  task automatic end_burst(int re_index);
+    burst_end[re_index] = 1'b1;
+    list_last[re_start[re_index + 1] - 1] = 1'b1;
+  endtask
+
   function automatic bit done();
     return beat == re_start[re_count];
   endfunction
@@ -116,6 +124,7 @@ module smp_source #(
       if (owner >= 0) begin
         if (accepted[owner] == 0)
           first_accept[owner] <= cycle;
+        last_accept[owner] <= cycle;
         accepted[owner] <= accepted[owner] + 1;
       end
       if (list_last[beat])

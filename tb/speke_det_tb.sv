@@ -2,6 +2,7 @@
 module speke_det_tb;
 
   import speke_pkg::SCAN_CHAINS;
+  import speke_pkg::RE_INTERLEAVE;
 
   localparam int MAX_RES = 256;
   localparam int ERROR_LIMIT = 40;
@@ -10,6 +11,10 @@ module speke_det_tb;
   // closes in which beats and credits already under way are tolerated
   localparam int RESET_EDGES = 4;
   localparam int GRACE_EDGES = 4;
+
+  // At full rate the rows of an RE keep pace with its samples, so all 16 are taken within
+  // this many edges of its last sample (16 rows and 4 edges of matching)
+  localparam int ROW_LAG_EDGES = 20;
 
   // Stimulus from procedural code changes this long after a clock edge. Verilator lets a
   // nonblocking drive at the edge itself reach flops clocked by that same edge.
@@ -116,6 +121,7 @@ module speke_det_tb;
   logic [31:0]            ahb_hrdata;
   logic                   ahb_hreadyout;
   logic                   ahb_hresp;
+  logic                   scan_mode;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -166,7 +172,7 @@ module speke_det_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -295,14 +301,15 @@ module speke_det_tb;
   logic [31:0] cfg_words [6];
 
   bit          lossless;
-  bit          single_burst;
   bit          row_order_check;
   bit          first_node_check;
   longint      rst_release_cycle;
+  int          update_edges;
 
   initial begin
     rst_n = 1'b0;
     hresetn = 1'b0;
+    scan_mode = 1'b0;
     smp_enable = 1'b0;
     chn_enable = 1'b0;
     up_enable = 1'b0;
@@ -321,10 +328,10 @@ module speke_det_tb;
     cfg_first = 1'b0;
     cfg_prior = '0;
     lossless = 1'b1;
-    single_burst = 1'b1;
     row_order_check = 1'b1;
     first_node_check = 1'b0;
     rst_release_cycle = 0;
+    update_edges = 0;
   end
 
   task automatic fail(string message);
@@ -429,19 +436,35 @@ module speke_det_tb;
     expect_register(ADDR_ID, '1, ID_VALUE, "identification");
     u_ahb.read(ADDR_PARAM, data);
     interleave = int'(data[3:0]);
-    if (interleave < 6 || interleave > 12) begin
-      fail($sformatf("PARAM gives RE_INTERLEAVE %0d", interleave));
-      interleave = 8;
+    if (interleave < 6 || interleave > 12 || interleave != RE_INTERLEAVE) begin
+      fail($sformatf("PARAM gives RE_INTERLEAVE %0d, the design has %0d", interleave,
+                     RE_INTERLEAVE));
+      interleave = RE_INTERLEAVE;
     end
     $display("RE_INTERLEAVE %0d", interleave);
+  endtask
+
+  // hclk edges from the end of a CTRL write until STATUS.3 reads low, polled back to back
+  task automatic time_update(longint start, output int edges);
+    logic [31:0] data;
+
+    do begin
+      #(DRIVE_DELAY_NS);
+      u_ahb.read_now(ADDR_STATUS, data);
+    end while (data[3] && hcycle - start < 400);
+    edges = int'(hcycle - start);
+    if (data[3])
+      fail("STATUS.3 is still high 400 hclk cycles after a CTRL write");
   endtask
 
   task automatic configure();
     u_ahb.write(ADDR_NOISE, {16'd0, cfg_noise});
     u_ahb.write(ADDR_PRIOR, cfg_prior);
     u_ahb.write(ADDR_CTRL, ctrl_value());
+    time_update(hcycle, update_edges);
+    $display("STATUS.3 low %0d hclk cycles after the CTRL write", update_edges);
 
-    // STATUS is a copy from the clk side, so give the handshake time first
+    // the shadow valid flag is a copy from the clk side, so give the handshake time first
     repeat (16) @(posedge hclk);
     wait_status(32'h9, 32'h1, 100, "the configuration");
   endtask
@@ -498,8 +521,15 @@ module speke_det_tb;
     return earliest;
   endfunction
 
-  // An RE must arrive unless a reset in this run may have cost it
+  // An RE must arrive unless its rows or prior were never sent, or a reset in this run may
+  // have cost it
+  function automatic bit omitted(int index);
+    return u_chn.omit[index] || (!cfg_first && u_snd.omit[index]);
+  endfunction
+
   function automatic bit required(int index);
+    if (omitted(index))
+      return 1'b0;
     if (lossless)
       return 1'b1;
     if (!inputs_complete(index) || u_chk.lost[index])
@@ -625,6 +655,22 @@ module speke_det_tb;
       fail("the NOISE change never took effect");
   endtask
 
+  task automatic check_row_pace();
+    longint lag;
+    longint worst;
+
+    worst = 0;
+    for (int i = 0; i < re_count; i++) begin
+      lag = u_chn.last_accept[i] - u_smp.last_accept[i];
+      if (u_chn.accepted[i] == 16 && lag > worst)
+        worst = lag;
+    end
+    $display("rows done at most %0d cycles after the last sample of their RE", worst);
+    if (worst > ROW_LAG_EDGES)
+      fail($sformatf("rows end %0d cycles after their RE's last sample at full rate, above %0d",
+                     worst, ROW_LAG_EDGES));
+  endtask
+
   task automatic check_final_registers();
     logic [31:0] data;
     int          masked;
@@ -637,14 +683,14 @@ module speke_det_tb;
     u_ahb.read(ADDR_COUNT, data);
     if (data[15:0] != 16'(u_chk.arrivals))
       fail($sformatf("COUNT gives %0d REs sent, %0d arrived", data[15:0], u_chk.arrivals));
-    if (single_burst && re_count % interleave == 0) begin
-      masked = 0;
-      for (int i = 0; i < re_count; i++)
-        if (u_smp.accepted[i] == 16 && !u_chk.arrived[i])
-          masked++;
-      if (data[31:16] != 16'(masked))
-        fail($sformatf("COUNT gives %0d REs masked, expected %0d", data[31:16], masked));
-    end
+
+    // an RE whose samples all came and that was not sent had its slot masked
+    masked = 0;
+    for (int i = 0; i < re_count; i++)
+      if (u_smp.accepted[i] == 16 && !u_chk.arrived[i])
+        masked++;
+    if (data[31:16] != 16'(masked))
+      fail($sformatf("COUNT gives %0d REs masked, expected %0d", data[31:16], masked));
   endtask
 
   task automatic finish_run(string reason);
@@ -710,6 +756,19 @@ module speke_det_tb;
     end
   end
 
+  // A reset leaves no RE loaded and no batch running, so the sample port and the downstream
+  // sender must be open again once the synchronized release reaches the ports
+  int release_edges;
+
+  initial release_edges = 0;
+
+  always @(posedge clk) begin
+    release_edges <= rst_n ? release_edges + 1 : 0;
+    if (armed && rst_n && release_edges + 1 == RESET_EDGES + 1 && !(smp_ready && dn_tx_active))
+      fail($sformatf("rst_n: %0d edges after the release smp_ready is %b and dn_tx_active %b",
+                     release_edges + 1, smp_ready, dn_tx_active));
+  end
+
   // Upstream credits only while the link is open
   int up_tx_low_edges;
 
@@ -725,16 +784,20 @@ module speke_det_tb;
       fail("a first node opens its upstream link");
   end
 
-  // Channel rows only after the samples of their RE
+  // Channel rows only after the samples of their RE. While the design waits for the rows
+  // of an RE that never sends them, it takes the next RE's first row, and the row behind it,
+  // to compare the RE number, and holds them until that RE's samples are complete.
   bit row_order_reported;
 
   initial row_order_reported = 1'b0;
 
   always @(posedge clk) begin
     int index;
+    bit early;
 
     index = int'(16'(chn_re - first_re));
-    if (armed && row_order_check && !row_order_reported && chn_valid && chn_ready
+    early = index > 0 && index < re_count && u_chn.omit[index - 1] && u_chn.accepted[index] < 2;
+    if (armed && row_order_check && !row_order_reported && chn_valid && chn_ready && !early
         && index < re_count && u_smp.accepted[index] != 16) begin
       row_order_reported = 1'b1;
       fail($sformatf("row of RE 0x%04h accepted after %0d of its samples", chn_re,
@@ -775,16 +838,11 @@ module speke_det_tb;
   end
 
   // Runs
-  task automatic run_rst_n();
+
+  // rst_n alone for 20 cycles, with an AHB access in the first hclk cycle after it
+  task automatic pulse_rst_n();
     logic [31:0] data;
 
-    do
-      @(posedge clk);
-    while (u_chk.arrivals < 12);
-    repeat ($urandom_range(64 * interleave)) @(posedge clk);
-    do
-      @(posedge clk);
-    while (!(smp_valid && smp_ready && chn_valid));
     #(clk_period_ns * 0.3);
     rst_n = 1'b0;
     $display("rst_n asserted at %0t", $realtime);
@@ -799,6 +857,34 @@ module speke_det_tb;
     #(DRIVE_DELAY_NS);
     u_ahb.read_now(ADDR_STATUS, data);
     wait_status(32'h1, 32'h1, 100, "the reload after rst_n");
+  endtask
+
+  task automatic run_rst_n();
+    int last_re;
+
+    // with samples and rows on offer and smp_ready high
+    do
+      @(posedge clk);
+    while (u_chk.arrivals < 12);
+    repeat ($urandom_range(64 * interleave)) @(posedge clk);
+    do
+      @(posedge clk);
+    while (!(smp_valid && smp_ready && chn_valid));
+    pulse_rst_n();
+
+    // Again just behind the last antenna of a burst, while the batch that it closed waits
+    // for its rows. Nothing of that batch may survive to hold the sample port shut.
+    last_re = u_smp.list_owner[u_smp.beat] + 2;
+    if (last_re < 2 || last_re >= re_count) begin
+      fail("the samples ran out before the second reset");
+      return;
+    end
+    u_smp.end_burst(last_re);
+    do
+      @(posedge clk);
+    while (u_smp.accepted[last_re] != 16);
+    $display("burst ended at RE 0x%04h", first_re + 16'(last_re));
+    pulse_rst_n();
   endtask
 
   task automatic run_hresetn();
@@ -827,6 +913,8 @@ module speke_det_tb;
 
   task automatic run_cfg_change();
     logic [31:0] words [6];
+    longint      start;
+    int          held_edges;
 
     $readmemh("tests/cases/qam64_b_cfg.hex", words);
     do
@@ -836,6 +924,21 @@ module speke_det_tb;
     $display("NOISE %04h -> %04h at cycle %0d", cfg_noise, words[3][15:0], cycle);
     u_ahb.write(ADDR_NOISE, words[3]);
     u_ahb.write(ADDR_CTRL, ctrl_value());
+    start = hcycle;
+
+    // A second CTRL write lands in the first one's handshake. It is held until that
+    // handshake has ended, request and acknowledge both low again, and then needs a round
+    // trip of its own, so STATUS.3 stays high for more than two lone writes.
+    u_ahb.write(ADDR_CTRL, ctrl_value());
+    time_update(start, held_edges);
+    $display("STATUS.3 low %0d hclk cycles after two CTRL writes, %0d after a lone one",
+             held_edges, update_edges);
+    if (held_edges <= 2 * update_edges)
+      fail($sformatf("STATUS.3 fell %0d hclk cycles after two CTRL writes, a lone one takes %0d",
+                     held_edges, update_edges));
+
+    // NOISE written with no CTRL write after it must never reach a batch
+    u_ahb.write(ADDR_NOISE, ~words[3]);
   endtask
 
   task automatic run_up_reset();
@@ -953,6 +1056,16 @@ module speke_det_tb;
     endcase
 
     case (test_name)
+      // Slots whose rows or prior never come are masked, and the sender skips them. It then
+      // reaches the next slot well before that slot's message is written.
+      "qpsk": begin
+        u_chn.omit[RE_INTERLEAVE - 2] = 1'b1;
+        u_snd.omit[2 * RE_INTERLEAVE - 2] = 1'b1;
+      end
+      "qam16": begin
+        u_snd.omit[0] = 1'b1;
+        u_chn.omit[RE_INTERLEAVE] = 1'b1;
+      end
       "backpressure": begin
         u_smp.gap_percent = 30;
         u_chn.gap_percent = 30;
@@ -972,7 +1085,6 @@ module speke_det_tb;
         u_smp.gap_percent = 40;
         u_smp.junk_before[4] = 1'b1;
         u_chn.junk_before[15] = 1'b1;
-        single_burst = 1'b0;
       end
       "rst_n": begin
         lossless = 1'b0;
@@ -984,8 +1096,6 @@ module speke_det_tb;
       end
       "dn_reset":
         lossless = 1'b0;
-      "edge":
-        single_burst = 1'b0;
       default: ;
     endcase
 
@@ -995,17 +1105,31 @@ module speke_det_tb;
     if (total_errors() != 0)
       finish_run("the run cannot start");
 
-    // Reset of both domains, each held for more than 8 cycles of its clock
+    // Reset of both domains, each held for more than 8 cycles of its clock. The hresetn run
+    // starts in test mode, where the resets bypass their synchronizers.
+    scan_mode = test_name == "hresetn";
     repeat (12) @(posedge hclk);
     #(DRIVE_DELAY_NS);
+    if (scan_mode && (ahb_hreadyout || smp_ready || chn_ready || up_active || dn_tx_active))
+      fail("scan_mode: a port is open while both resets are asserted");
     hresetn = 1'b1;
+    #(DRIVE_DELAY_NS);
+    if (scan_mode && !ahb_hreadyout)
+      fail("scan_mode: hreadyout does not follow hresetn");
     @(posedge clk);
     #(DRIVE_DELAY_NS);
     rst_n = 1'b1;
     up_model_rst_n = 1'b1;
     dn_model_rst_n = 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (2) @(posedge clk);
     #(DRIVE_DELAY_NS);
+    if (scan_mode && !(smp_ready && dn_tx_active))
+      fail("scan_mode: the clk domain is still in reset two edges after rst_n");
+
+    // leave test mode only once both synchronizers have seen the release
+    repeat (4) @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+    scan_mode = 1'b0;
     armed = 1'b1;
 
     // every input is offered from the start
@@ -1035,8 +1159,10 @@ module speke_det_tb;
     endcase
 
     wait_for_end();
-    if (test_name == "workload")
+    if (test_name == "workload") begin
       report_cycles_per_re();
+      check_row_pace();
+    end
     if (test_name == "cfg_change")
       check_batch_versions();
     check_final_registers();

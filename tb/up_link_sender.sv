@@ -25,6 +25,7 @@ module up_link_sender #(
   int          re_limit;
   int          gap_percent;
   bit          junk_before [MAX_RES];
+  bit          omit [MAX_RES];
 
   // Beat list, with the stale priors that the design must discard
   logic [31:0] list_data [MAX_BEATS];
@@ -56,6 +57,7 @@ module up_link_sender #(
     errors = 0;
     for (int i = 0; i < MAX_RES; i++) begin
       junk_before[i] = 1'b0;
+      omit[i] = 1'b0;
       accepted[i] = 0;
       first_accept[i] = 0;
     end
@@ -80,7 +82,8 @@ module up_link_sender #(
     count++;
   endtask
 
-  // An RE marked for junk is preceded by the priors of an RE that is already done
+  // An RE marked for junk is preceded by the priors of an RE that is already done. The
+  // prior of an omitted RE never comes, so the design must mask its slot.
   task automatic build();
     int count;
 
@@ -91,8 +94,10 @@ module up_link_sender #(
         for (int user = 0; user < 8; user++)
           add(~priors[(i - STALE_DISTANCE) * 8 + user], user, i - STALE_DISTANCE, -1, count);
       end
-      for (int user = 0; user < 8; user++)
-        add(priors[i * 8 + user], user, i, i, count);
+      if (!omit[i]) begin
+        for (int user = 0; user < 8; user++)
+          add(priors[i * 8 + user], user, i, i, count);
+      end
     end
     re_start[re_count] = count;
   endtask
