@@ -10,7 +10,7 @@ package speke_pkg;
   // latency from the copy A read to the accumulate stage
   localparam int RESIDUAL_LATENCY = 15;
 
-  localparam int TILE_SCAN_CHAINS = 4;
+  localparam int TILE_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = USERS * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -306,7 +306,10 @@ module speke_det_tb;
   longint      rst_release_cycle;
   int          update_edges;
 
+  // The design's own assertions are judged only once both resets have acted,
+  // since gate simulation starts it from random and all-ones states.
   initial begin
+    $assertoff;
     rst_n = 1'b0;
     hresetn = 1'b0;
     scan_mode = 1'b0;
@@ -1112,6 +1115,7 @@ module speke_det_tb;
     #(DRIVE_DELAY_NS);
     if (scan_mode && (ahb_hreadyout || smp_ready || chn_ready || up_active || dn_tx_active))
       fail("scan_mode: a port is open while both resets are asserted");
+    $asserton;
     hresetn = 1'b1;
     #(DRIVE_DELAY_NS);
     if (scan_mode && !ahb_hreadyout)
