@@ -1,0 +1,133 @@
+# Speke-DET implementation flow
+
+LEVEL ?= det_tile
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+
+# Delay target of the ABC mapping at the slow corner, the clk period
+ABC_DELAY_PS ?= 904
+
+B := build/$(LEVEL)
+VIEWS := build/det_tile/views
+RTL := $(RTL_DIR)/speke_pkg.sv $(filter-out $(RTL_DIR)/speke_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SDC := $(SDC_DIR)/$(LEVEL)_func.sdc
+CORNERS := ss tt ff
+
+export FLOW_HOME THREADS LEVEL ABC_DELAY_PS
+export FLOW_DIR := flow
+export LEVEL_DIR := $(B)
+export TILE_VIEWS := $(VIEWS)
+export RTL_FILES := $(RTL)
+export SDC_FUNC := $(SDC)
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -exit
+STAMP := flow/stamp.sh
+COMMON := flow/open.tcl flow/platform.tcl
+
+# Runs a tool with its log in build/LEVEL/logs, and shows the log's end on failure
+define run
+@mkdir -p $(B)/logs
+@echo "$(LEVEL): $(2)"
+@start=$$(date +%s); $(1) > $(B)/logs/$(2).log 2>&1 || { tail -n 40 $(B)/logs/$(2).log; exit 1; }; \
+  echo "$(LEVEL): $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: place synth floorplan pdn views tile-views ci-flow flow-check clean-flow FORCE
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+
+place: $(B)/3_place.odb
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_1_floorplan.odb
+pdn: $(B)/2_2_pdn.odb
+
+# The top reads the tile's views
+ifeq ($(LEVEL),det_tile)
+TILE_LIBS :=
+TILE_LEF :=
+else
+TILE_LIBS := $(foreach corner,$(CORNERS),$(VIEWS)/det_tile_$(corner).lib)
+TILE_LEF := $(VIEWS)/det_tile.lef
+$(B)/stamps/1_synth $(B)/stamps/2_1_floorplan: tile-views
+endif
+
+# A stage runs again when the content of its inputs changes. Its stamp in
+# build/LEVEL/stamps holds the hash of its scripts, sources, constraints,
+# settings and the previous stage's stamp, and is rewritten only when that
+# hash differs, so dates alone rebuild nothing.
+
+# Synthesis
+$(B)/stamps/1_synth: FORCE
+	@STAMP_SETTINGS="$(ABC_DELAY_PS)" $(STAMP) $@ flow/synth.tcl flow/platform.tcl $(RTL) $(TILE_LIBS)
+
+$(B)/1_synth.v: $(B)/stamps/1_synth
+	$(call run,yosys -c flow/synth.tcl,1_synth)
+
+# Floorplan and power grid
+$(B)/stamps/2_1_floorplan: $(B)/stamps/1_synth FORCE
+	@$(STAMP) $@ $< flow/floorplan_$(LEVEL).tcl $(COMMON) $(TILE_LEF)
+
+$(B)/2_1_floorplan.odb: $(B)/stamps/2_1_floorplan | $(B)/1_synth.v
+	$(call run,$(OPENROAD) flow/floorplan_$(LEVEL).tcl,2_1_floorplan)
+
+$(B)/stamps/2_2_pdn: $(B)/stamps/2_1_floorplan FORCE
+	@$(STAMP) $@ $< flow/pdn_$(LEVEL).tcl $(COMMON)
+
+$(B)/2_2_pdn.odb: $(B)/stamps/2_2_pdn | $(B)/2_1_floorplan.odb
+	$(call run,$(OPENROAD) flow/pdn_$(LEVEL).tcl,2_2_pdn)
+
+# Placement
+$(B)/stamps/3_1_place_gp: $(B)/stamps/2_2_pdn FORCE
+	@$(STAMP) $@ $< flow/place_global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(COMMON) $(SDC)
+
+$(B)/3_1_place_gp.odb: $(B)/stamps/3_1_place_gp | $(B)/2_2_pdn.odb
+	$(call run,$(OPENROAD) flow/place_global.tcl,3_1_place_gp)
+
+$(B)/stamps/3_place: $(B)/stamps/3_1_place_gp FORCE
+	@$(STAMP) $@ $< flow/place.tcl flow/picture.tcl $(COMMON) $(SDC)
+
+# The picture is drawn at three times its size, so that the viewer draws
+# every cell, then scaled down and cut to 16 colours to keep it small
+PICTURE_WIDTH := $(if $(filter det_tile,$(LEVEL)),500,900)
+
+$(B)/3_place.odb: $(B)/stamps/3_place | $(B)/3_1_place_gp.odb
+	$(call run,$(OPENROAD) flow/place.tcl,3_place)
+	$(call run,env PICTURE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) $(OPENROAD) flow/picture.tcl,3_place_picture)
+	@convert $(B)/3_place_full.png -resize $(PICTURE_WIDTH)x -colors 16 PNG8:$(B)/3_place.png
+	@rm -f $(B)/3_place_full.png
+
+# Views of the placed tile, one corner a session
+$(B)/stamps/views: $(B)/stamps/3_place FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(COMMON) $(SDC)
+
+$(VIEWS)/det_tile_ss.lib $(VIEWS)/det_tile.lef &: $(B)/stamps/views | $(B)/3_place.odb
+	$(call run,env CORNER=ss $(OPENROAD) flow/views.tcl,4_views_ss)
+
+$(VIEWS)/det_tile_%.lib: $(B)/stamps/views | $(B)/3_place.odb
+	$(call run,env CORNER=$* $(OPENROAD) flow/views.tcl,4_views_$*)
+
+views: $(VIEWS)/det_tile.lef $(foreach corner,$(CORNERS),$(VIEWS)/det_tile_$(corner).lib)
+
+tile-views:
+	@$(MAKE) --no-print-directory LEVEL=det_tile views
+
+# CI: the tile through global placement, then the constraint, macro and
+# supply checks
+ci-flow:
+	@$(MAKE) --no-print-directory LEVEL=det_tile flow-check
+
+flow-check: $(B)/3_1_place_gp.odb
+	@mkdir -p $(B)/logs
+	@$(OPENROAD) flow/check_flow.tcl > $(B)/logs/check_flow.log 2>&1; status=$$?; \
+	  sed -n '/^FLOW CHECK/,$$p' $(B)/logs/check_flow.log; \
+	  [ $$status -eq 0 ] && grep -q '^FLOW CHECK PASS' $(B)/logs/check_flow.log || \
+	  { tail -n 20 $(B)/logs/check_flow.log; exit 1; }
+
+clean-flow:
+	rm -rf build/det_tile build/speke_det
+
+-include tb/sim.mk

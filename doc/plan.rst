@@ -1,0 +1,98 @@
+Physical plan
+=============
+
+The block is laid out from its data flow.
+Channel rows enter from the north, samples and priors from the west, and
+messages leave to the east.
+Every row of every RE is broadcast from the spine to all eight tiles and
+their products come back to the spine, so the tiles sit as close to the
+spine as they can, in two rows of four on either side of it.
+
+Tile
+----
+
+The tile is hardened once and placed eight times.
+All its functional pins and its clock pin lie on the edge that faces the
+spine, which is the south edge in the tile's own frame.
+The north row is placed N and the south row FS (mirrored about the x axis),
+so both rows present that edge to the spine.
+Pins are grouped along the edge by function, the forward row and products
+together, the back-projection inputs together, and the prior and message
+ports together, so each group lines up with the spine logic it talks to.
+
+The tile is sized for 58% utilization of its standard cells after routing,
+taps, scan, repair buffers and the clock tree included.
+The floorplan sizes the core from the synthesized area and a growth factor
+for those additions, and the routed tile confirms it.
+The figures of the current run are in the run records.
+
+Top
+---
+
+The spine runs east to west between the two tile rows.
+From west to east it holds:
+
+* the sample banks ``u_smp_0`` and ``u_smp_1``, stacked with their pins
+  to the east, with ``smp_feeder`` and ``up_link_rx`` beside the west pins;
+* the column nodes of columns 0 and 1;
+* copy A (``u_chn_a0``, ``u_chn_a1``), whose two banks face each other
+  across a channel of about 10 um that holds their address and output
+  registers and the hold buffers of their pins;
+* the spine centre, with the residual banks ``u_res_0`` and ``u_res_1``
+  facing each other, ``residual_unit``, the final sum, ``loop_sched`` and
+  ``ahb_regs``;
+* copy B (``u_chn_b0``, ``u_chn_b1``), facing each other like copy A;
+* the column nodes of columns 2 and 3, and ``dn_link_tx`` beside the east
+  pins.
+
+The spine must clear the 84 um channel macros, so its height is the macro
+height plus the rows of standard cells above and below them.
+Channels between tiles are plain routing channels of at most 10 um.
+Channel rows enter on the north edge and cross the north tiles on M6 and
+M7, and AHB-Lite and scan enter on the south edge over the south tiles.
+``clk`` enters at the south-west corner.
+
+Clock
+-----
+
+The ``clk`` tree starts at the south-west corner, climbs the west margin
+to the spine and runs along it to a balanced four-way split, one branch for
+each tile column.
+Each branch feeds the two tiles of its column and the spine flops nearby.
+The insertion delay from the ``clk`` pin to any flop is at most 595 ps at
+every corner, split as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Insertion budget
+     - Skew budget
+   * - Trunk to a tile's clock pin
+     - 230 ps
+     - 40 ps within the spine
+   * - Inside the tile
+     - 300 ps
+     - 40 ps
+   * - Between the levels
+     -
+     - 20 ps
+   * - Margin
+     - 65 ps
+     -
+
+A tile's clock pin is reached earlier than the spine flops by the tile's
+own insertion delay, taken from its routed timing view, so the flops of
+both levels share one mean arrival.
+The SRAM clock pins join the register tree after it is built.
+
+Power
+-----
+
+Tiles route on M1 to M5 and bring their power pins out on M5.
+The top routes signals on M1 to M7, and its power mesh uses M8 and M9,
+with via stacks through M6 and M7 to the tile pins and the spine straps.
+Static IR drop is at most 3% of the supply, of which 1% is given to the
+tile and 2% to the top, since the drops add.
+The SRAMs are taken to draw 4 mW for each 256x128 macro and 1.5 mW for
+each smaller one.

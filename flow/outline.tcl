@@ -1,0 +1,13 @@
+# Block outline, shared by the tile and top floorplans
+#
+# Two rows of four tiles flank a horizontal spine. The spine clears the
+# 84 um channel macros with 4 um above and below for the row registers and
+# the broadcast buffers. West and east of the tile rows, 10 um of rows hold
+# the clk trunk and the port buffers.
+
+set block_aspect 1.5
+set tile_columns 4
+set tile_channel 8.0
+set spine_height 92.0
+set side_margin 10.0
+set edge_margin 1.08
