@@ -36,7 +36,7 @@ define run
   echo "$(LEVEL): $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: place synth floorplan pdn views tile-views ci-flow flow-check clean-flow FORCE
+.PHONY: place synth floorplan pdn views tile-views ci-flow flow-check check clean-flow FORCE
 .DELETE_ON_ERROR:
 .NOTPARALLEL:
 
@@ -126,6 +126,10 @@ flow-check: $(B)/3_1_place_gp.odb
 	  sed -n '/^FLOW CHECK/,$$p' $(B)/logs/check_flow.log; \
 	  [ $$status -eq 0 ] && grep -q '^FLOW CHECK PASS' $(B)/logs/check_flow.log || \
 	  { tail -n 20 $(B)/logs/check_flow.log; exit 1; }
+
+# The README's test command, which CI runs on every landing
+check:
+	@bash scripts/checks.sh
 
 clean-flow:
 	rm -rf build/det_tile build/speke_det

@@ -7,7 +7,10 @@ set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
 
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+
+# The top's north and south pins lie a tile's height from the spine, so
+# long wires get repeaters every 80 um
+repair_design -max_wire_length 80
 
 # Pins on the far side of the tiles pull some cells over them in global
 # placement, so the legalizer may move a cell by a macro's height
