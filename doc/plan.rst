@@ -22,9 +22,15 @@ ports together, so each group lines up with the spine logic it talks to.
 
 The tile is sized for 58% utilization of its standard cells after routing,
 taps, scan, repair buffers and the clock tree included.
-The floorplan sizes the core from the synthesized area and a growth factor
-for those additions, and the routed tile confirms it.
-The figures of the current run are in the run records.
+The floorplan takes the synthesized cell area and multiplies it by 1.30 for
+those additions (scan 12%, taps 2%, tree, repair and hold buffers 14%), and
+sizes the core for 58% of that.
+Its aspect is solved so that the whole block comes out at 1.5:1.
+In run 02 the synthesized tile had 3,162 um² of cells, which gives a die of
+87.7 × 85.3 um, and the placed tile filled 52% of its core before the tree
+and hold buffers.
+Whether the factor lands at 58% after routing is shown only by the routed
+tile, and the outline is set from that.
 
 Top
 ---
@@ -47,6 +53,10 @@ From west to east it holds:
 
 The spine must clear the 84 um channel macros, so its height is the macro
 height plus the rows of standard cells above and below them.
+With the tile of run 02 the block is 397.0 × 265.1 um (1.50:1, 105,300 um²),
+with channels of 7.8 to 8.2 um between tiles.
+The SRAM channels carry soft placement blockages, so that the placer does
+not fill them with unrelated logic.
 Channels between tiles are plain routing channels of at most 10 um.
 Channel rows enter on the north edge and cross the north tiles on M6 and
 M7, and AHB-Lite and scan enter on the south edge over the south tiles.
@@ -90,6 +100,13 @@ Power
 -----
 
 Tiles route on M1 to M5 and bring their power pins out on M5.
+The tile has M1 and M2 rails and M5 straps 0.12 um wide at a 5.376 um
+pitch, which use about 7% of M5 and leave no rail more than 2.7 um from a
+strap.
+The top has M6 straps of 0.288 um at 10.8 um, M7 straps of 0.544 um at
+12.8 um, and a mesh on M8 and M9 of 1.6 um at 6.4 um.
+M6 lands on the tiles' M5 pins, and M5 straps over the SRAMs land on their
+M4 pins.
 The top routes signals on M1 to M7, and its power mesh uses M8 and M9,
 with via stacks through M6 and M7 to the tile pins and the spine straps.
 Static IR drop is at most 3% of the supply, of which 1% is given to the
