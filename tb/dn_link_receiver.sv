@@ -80,7 +80,7 @@ module dn_link_receiver #(
         occupancy++;
         release_cycle.push_back(cycle + 64'(drain_max > 0 ? $urandom_range(drain_max) : 0));
         if (wait_first && !dn_first) begin
-          lost_valid <= 1'b1;
+          lost_valid <= armed;
           lost_re <= dn_re;
         end else begin
           wait_first = 1'b0;
@@ -93,8 +93,9 @@ module dn_link_receiver #(
             partial = 0;
         end
       end else begin
-        // beats launched before the sender saw the link close are in flight
-        lost_valid <= 1'b1;
+        // beats launched before the sender saw the link close are in flight;
+        // nothing is judged before the dut's reset has acted
+        lost_valid <= armed;
         lost_re <= dn_re;
         if (armed && !dn_tx_active && tx_low_edges > GRACE_EDGES)
           fail($sformatf("beat of RE 0x%04h while dn_tx_active is low", dn_re));
@@ -108,7 +109,7 @@ module dn_link_receiver #(
     if (!open) begin
       held = 0;
       if (partial != 0)
-        drop_valid <= 1'b1;
+        drop_valid <= armed;
       partial = 0;
       wait_first = 1'b1;
     end
