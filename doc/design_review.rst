@@ -47,7 +47,9 @@ Rows R14 to R18 come from a second reading of the plan.
        reciprocals, about 1.1 ns at SS.
      - serious
      - The bank keeps zₘ and ρₘ, read early, so wₘ′ is formed before the sum
-       arrives and wₘ = ρₘzₘ has its own stage (15 cycles with one spare).
+       arrives and wₘ = ρₘzₘ has stages of its own. The path takes the 16
+       cycles allowed, since the spare cycle went to splitting ρₘzₘ after
+       placement at SS.
      - The latency assertion in the RTL, placed timing at SS, and the stage
        table of the residual path.
    * - R5

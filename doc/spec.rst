@@ -335,10 +335,11 @@ The loop runs batches of D = ``RE_INTERLEAVE`` REs (6 to 12).
 A batch takes 64·D cycles, four iterations of D slots of 16 rows.
 Row m of slot s in iteration t is read from copy A at batch cycle
 c₀ = 16·(D·t + s) + m.
-The residual path from that read to the accumulators takes 15 cycles
-(the ``RESIDUAL_LATENCY`` parameter, held to at most 16 by an assertion).
+The residual path from that read to the accumulators takes 16 cycles, the
+most allowed (the ``RESIDUAL_LATENCY`` parameter, held to at most 16 by an
+assertion).
 Between the last accumulate of a slot and the first forward product of its
-next iteration lie 16·D − 27 cycles (69 at D = 6), in which the fuse and
+next iteration lie 16·D − 28 cycles (68 at D = 6), in which the fuse and
 the denoiser must finish.
 Each tile finishes one slot every 16 cycles, so its fuse and denoiser are
 sequential with an initiation interval of 16 cycles.
@@ -374,34 +375,48 @@ sequential with an initiation interval of 16 cycles.
      - W′ rounded and saturated; y − p; qs; τ
      - spine centre
    * - 9
-     - qs·W′; ρ = recip(τ); copy B read issued
+     - qs·W′; ρ = recip(τ)
      - spine centre
    * - 10
      - z rounded and saturated, and written to the residual bank or the
-       bypass; copy B row beside its macro pins
+       bypass; copy B read issued
      - spine centre
    * - 11
-     - w = ρ·z rounded and saturated into the broadcast registers, with ρ,
-       the copy B row slices, ``bp_*`` and ``cfg_mod``
-     - spine
+     - ρ_H·z and ρ_L·z + 2⁹; copy B row beside its macro pins
+     - spine centre
    * - 12
+     - w rounded and saturated into the broadcast registers, with ρ, the
+       copy B row slices, ``bp_*`` and ``cfg_mod``
+     - spine
+   * - 13
      - tile input register
      - tile
-   * - 13
+   * - 14
      - A and G products
      - tile
-   * - 14
+   * - 15
      - product register
      - tile
-   * - 15
+   * - 16
      - accumulate
      - tile
 
 No stage holds more than one multiply.
-The W′ decode is split over edges 7 and 8, and ρ·z goes straight into the
-broadcast registers, because the first cut of the table (decode in one
-stage, and a saturation ahead of a multiply) failed timing at SS by 53 and
-67 ps.
+The W′ decode is split over edges 7 and 8, because the first cut of the
+table (decode in one stage, and a saturation ahead of a multiply) failed
+timing at SS by 53 and 67 ps.
+The product ρ·z had a stage of its own at edge 11, straight into the
+broadcast registers, and missed setup at SS by 53 ps after placement.
+It now takes the cycle that the path had to spare.
+With ρ = 2⁸·ρ_H + ρ_L split into its bytes, edge 11 registers ρ_H·z and
+ρ_L·z + 2⁹ without its low byte, which can never carry into the result.
+Edge 12 adds the two, drops two bits and saturates, which gives exactly
+sat_s(rnd(ρ·z, 10), 20).
+For example, ρ = 300 (ρ_H = 1, ρ_L = 44) and z = −1000 give ρ_H·z = −1000
+and ρ_L·z + 2⁹ = −43488, of which −170 is kept, and ⌊(−1000 − 170)/4⌋ =
+−293 is rnd(−300000, 10).
+No cycle is left for a repeater stage on the broadcast, so one would have
+to be won back elsewhere on the path.
 
 A batch starts when all of the following hold: its inputs are loaded (each
 slot has its samples, and its channel rows and prior or a mask), every
@@ -440,7 +455,7 @@ Memories
 The word address in every bank is 16·slot + row, at most 16·D − 1 (191).
 Channel rows are written into the A and B banks of the same parity at once.
 A bank is written for batch n + 2 only after batch n's last read of it.
-Copy A is last read at cycle 64·D − 1, copy B at cycle 8 of the next batch,
+Copy A is last read at cycle 64·D − 1, copy B at cycle 9 of the next batch,
 and a sample bank at cycle 4 of the next batch.
 Loading a batch takes 17·D cycles at full rate, because ``smp_ready`` is low
 for one cycle after each antenna 15 while the slot table moves on.

@@ -54,54 +54,65 @@ module chn_feeder
 
   localparam int BEAT = 128 + 16 + 1;
 
-  // port and skid registers
+  // port registers
+  // They form a two-entry queue written straight from the port, so that the
+  // long wire from the north pins meets no logic ahead of the flops.
   logic            ready_q;
+  logic [1:0]      entry_valid;
+  logic [BEAT-1:0] entry_beat [2];
+  logic            write_pointer;
+  logic            read_pointer;
+  logic            take;
+  logic            consume;
   logic            in_valid;
   logic [BEAT-1:0] in_beat;
   logic            hold_valid;
-  logic [BEAT-1:0] hold_beat;
-  logic            take;
-  logic            consume;
-  logic            in_free;
-  logic            in_clk;
-  logic            hold_clk;
 
   assign chn_ready = ready_q && rst_n;
   assign take = chn_valid && chn_ready;
-  assign in_free = !in_valid || consume;
+
+  assign in_valid = entry_valid[read_pointer];
+  assign in_beat = entry_beat[read_pointer];
+  assign hold_valid = entry_valid[!read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
-      hold_valid <= 1'b0;
-    end else if (in_free) begin
-      in_valid <= hold_valid || take;
-      hold_valid <= hold_valid && take;
+      entry_valid <= 2'b00;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      hold_valid <= hold_valid || take;
+      for (int e = 0; e < 2; e++) begin
+        if (take && (write_pointer == 1'(e))) begin
+          entry_valid[e] <= 1'b1;
+        end else if (consume && (read_pointer == 1'(e))) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+      if (take) begin
+        write_pointer <= !write_pointer;
+      end
+      if (consume) begin
+        read_pointer <= !read_pointer;
+      end
     end
   end
 
-  clock_gate u_in_gate (
-    .clk         (clk),
-    .enable      (in_free && (hold_valid || take)),
-    .test_enable (scan_en),
-    .gated_clk   (in_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic            entry_clk;
+    logic [BEAT-1:0] beat_q;
 
-  always_ff @(posedge in_clk) begin
-    in_beat <= hold_valid ? hold_beat : {chn_first, chn_re, chn_data};
-  end
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && (write_pointer == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  clock_gate u_hold_gate (
-    .clk         (clk),
-    .enable      (take && (!in_free || hold_valid)),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
+    always_ff @(posedge entry_clk) begin
+      beat_q <= {chn_first, chn_re, chn_data};
+    end
 
-  always_ff @(posedge hold_clk) begin
-    hold_beat <= {chn_first, chn_re, chn_data};
+    assign entry_beat[e] = beat_q;
   end
 
   // row matching
@@ -249,7 +260,7 @@ module chn_feeder
 
   // checks
   skid_room: assert property (@(posedge clk) disable iff (!rst_n)
-      !take || in_free || !hold_valid)
+      !take || !entry_valid[write_pointer])
     else $error("chn_feeder: channel beat taken with both registers full");
 
   no_rows_waiting: assert property (@(posedge clk) disable iff (!rst_n)

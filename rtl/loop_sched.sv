@@ -77,7 +77,7 @@ module loop_sched
 );
 
   localparam int D = RE_INTERLEAVE;
-  localparam int STAGES = 12;
+  localparam int STAGES = 13;
 
   // Input register, products and product register in the tile come after
   // the back-projection broadcast, ahead of the accumulate.
@@ -166,7 +166,7 @@ module loop_sched
 
   // bank release
   // A bank is busy from its batch's start to the edge of its last read.
-  // The sample bank is last read from stage 4, copy B from stage 8.
+  // The sample bank is last read from stage 4, copy B from stage 9.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_bank_busy <= 2'b00;
@@ -180,7 +180,7 @@ module loop_sched
           if (stage_last[4] && (stage_parity[4] == 1'(p))) begin
             smp_bank_busy[p] <= 1'b0;
           end
-          if (stage_last[8] && (stage_parity[8] == 1'(p))) begin
+          if (stage_last[9] && (stage_parity[9] == 1'(p))) begin
             chn_bank_busy[p] <= 1'b0;
           end
         end
@@ -217,6 +217,7 @@ module loop_sched
   logic       send_clk;
   logic [4:0] masked_in_batch;
   logic [4:0] masked_count;
+  logic [15:0] masked_total;
 
   clock_gate u_send_gate (
     .clk         (clk),
@@ -243,24 +244,30 @@ module loop_sched
     if (!rst_n) begin
       send_push <= 1'b0;
       masked_count <= 5'd0;
-      count_masked <= 16'd0;
+      masked_total <= 16'd0;
     end else begin
       send_push <= batch_start;
       masked_count <= batch_start ? masked_in_batch : 5'd0;
-      count_masked <= count_masked + 16'(masked_count);
+      masked_total <= masked_total + 16'(masked_count);
     end
+  end
+
+  // The status copy lies far off in the AHB-Lite registers, so the counter
+  // keeps its own register and the copy gets one of its own.
+  always_ff @(posedge clk) begin
+    count_masked <= masked_total;
   end
 
   // memory reads
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       chn_a_read_enable[b] = issue_valid && (issue_parity == 1'(b));
-      chn_b_read_enable[b] = stage_valid[8] && (stage_parity[8] == 1'(b));
+      chn_b_read_enable[b] = stage_valid[9] && (stage_parity[9] == 1'(b));
     end
   end
 
   assign chn_a_read_address = {issue_slot, issue_row};
-  assign chn_b_read_address = {stage_slot[8], stage_row[8]};
+  assign chn_b_read_address = {stage_slot[9], stage_row[9]};
 
   // forward row
   assign fwd_load = stage_valid[1];
@@ -296,26 +303,26 @@ module loop_sched
   end
 
   // back-projection row
-  assign bp_load = stage_valid[10];
-  assign bp_bank = stage_parity[10];
+  assign bp_load = stage_valid[11];
+  assign bp_bank = stage_parity[11];
 
-  assign bp_valid = stage_valid[11];
-  assign bp_slot = stage_slot[11];
-  assign bp_row = stage_row[11];
-  assign bp_iter = stage_iter[11];
-  assign bp_parity = stage_parity[11];
+  assign bp_valid = stage_valid[12];
+  assign bp_slot = stage_slot[12];
+  assign bp_row = stage_row[12];
+  assign bp_iter = stage_iter[12];
+  assign bp_parity = stage_parity[12];
 
   logic mod_clk;
 
   clock_gate u_mod_gate (
     .clk         (clk),
-    .enable      (stage_valid[10]),
+    .enable      (stage_valid[11]),
     .test_enable (scan_en),
     .gated_clk   (mod_clk)
   );
 
   always_ff @(posedge mod_clk) begin
-    bp_mod <= batch_mod[stage_parity[10]];
+    bp_mod <= batch_mod[stage_parity[11]];
   end
 
   // residual path latency

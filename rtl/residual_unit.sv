@@ -1,11 +1,12 @@
 // Residual, reciprocal and the w and rho broadcast for every antenna row
 //
-// The residual path runs from stage 7 to stage 11, where stage k is loaded at
+// The residual path runs from stage 7 to stage 12, where stage k is loaded at
 // the k-th edge after the row's copy A read. The previous residual word is read
 // at edge 5 and W' is rebuilt from it over stages 7 and 8, so that no stage
 // holds more than one multiply. New words go to the bank of their iteration
 // parity at edge 10, except rows 11 to 15 of the last slot, which would meet the
 // next iteration's first reads of slot 0 and are kept in a five-entry bypass.
+// w = rho·z is split by the bytes of rho over stages 11 and 12.
 module residual_unit
   import speke_pkg::*;
 (
@@ -69,7 +70,7 @@ module residual_unit
 
   // row tags, stages 5 to 10
   localparam int FIRST = 5;
-  localparam int LAST = 10;
+  localparam int LAST = 11;
 
   logic                 tag_valid  [FIRST:LAST];
   logic [SLOT_BITS-1:0] tag_slot   [FIRST:LAST];
@@ -306,13 +307,23 @@ module residual_unit
     rho_out <= rho;
   end
 
-  // stage 11: w = rho·z straight into the broadcast registers
-  logic signed [32:0] scaled_i;
-  logic signed [32:0] scaled_q;
+  // stage 11: rho·z as two partial products
+  logic signed [23:0] low_product_i;
+  logic signed [23:0] low_product_q;
+  logic signed [23:0] high_product_i;
+  logic signed [23:0] high_product_q;
   logic               stage11_clk;
 
-  assign scaled_i = $signed({1'b0, rho_out}) * z_i + 33'sd512;
-  assign scaled_q = $signed({1'b0, rho_out}) * z_q + 33'sd512;
+  logic signed [15:0] low_part_i;
+  logic signed [15:0] low_part_q;
+  logic signed [23:0] high_part_i;
+  logic signed [23:0] high_part_q;
+  logic [15:0]        rho_w;
+
+  assign low_product_i = $signed({1'b0, rho_out[7:0]}) * z_i + 24'sd512;
+  assign low_product_q = $signed({1'b0, rho_out[7:0]}) * z_q + 24'sd512;
+  assign high_product_i = $signed({1'b0, rho_out[15:8]}) * z_i;
+  assign high_product_q = $signed({1'b0, rho_out[15:8]}) * z_q;
 
   clock_gate u_stage11_gate (
     .clk         (clk),
@@ -321,10 +332,35 @@ module residual_unit
     .gated_clk   (stage11_clk)
   );
 
+  // rho·z + 512 is high·256 + low, and high·256 is zero below bit 8, so bits
+  // 7:0 of low never carry into the result and are dropped here.
   always_ff @(posedge stage11_clk) begin
-    bp_w_i <= round_w(scaled_i);
-    bp_w_q <= round_w(scaled_q);
-    bp_rho <= rho_out;
+    low_part_i <= low_product_i[23:8];
+    low_part_q <= low_product_q[23:8];
+    high_part_i <= high_product_i;
+    high_part_q <= high_product_q;
+    rho_w <= rho_out;
+  end
+
+  // stage 12: sum, shift and saturation into the broadcast registers
+  logic signed [24:0] w_sum_i;
+  logic signed [24:0] w_sum_q;
+  logic               stage12_clk;
+
+  assign w_sum_i = 25'(high_part_i) + 25'(low_part_i);
+  assign w_sum_q = 25'(high_part_q) + 25'(low_part_q);
+
+  clock_gate u_stage12_gate (
+    .clk         (clk),
+    .enable      (tag_valid[11]),
+    .test_enable (scan_en),
+    .gated_clk   (stage12_clk)
+  );
+
+  always_ff @(posedge stage12_clk) begin
+    bp_w_i <= saturate_20(23'(w_sum_i >>> 2));
+    bp_w_q <= saturate_20(23'(w_sum_q >>> 2));
+    bp_rho <= rho_w;
   end
 
   // arithmetic
@@ -359,16 +395,13 @@ module residual_unit
     end
   endfunction
 
-  // sat_s(x >> 10, 20) of a product that already holds the rounding constant
-  function automatic logic signed [19:0] round_w(input logic signed [32:0] value);
-    logic signed [23:0] rounded;
-    rounded = 24'(value >>> 10);
-    if (rounded > 24'sd524287) begin
-      round_w = 20'sd524287;
-    end else if (rounded < -24'sd524288) begin
-      round_w = -20'sd524288;
+  function automatic logic signed [19:0] saturate_20(input logic signed [22:0] value);
+    if (value > 23'sd524287) begin
+      saturate_20 = 20'sd524287;
+    end else if (value < -23'sd524288) begin
+      saturate_20 = -20'sd524288;
     end else begin
-      round_w = rounded[19:0];
+      saturate_20 = value[19:0];
     end
   endfunction
 

@@ -8,7 +8,7 @@ package speke_pkg;
   localparam int USERS = 8;
 
   // latency from the copy A read to the accumulate stage
-  localparam int RESIDUAL_LATENCY = 15;
+  localparam int RESIDUAL_LATENCY = 16;
 
   localparam int TILE_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 12;
