@@ -68,5 +68,17 @@ estimate.
      - 32,820
      - 397.0 × 265.1
 
+   * - `03 <03_spare_cycle.rst>`_
+     - speke_det
+     - 6
+     - placement
+     - −252.3
+     - −1,161
+     - −11.8
+     - not routed
+     - not routed
+     - 30,952
+     - 397.0 × 265.1
+
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png``.
