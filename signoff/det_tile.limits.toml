@@ -23,3 +23,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.9042
 uncertainty_ns = [0.008, 0.027]
+
+# tile outline at RTL freeze: 58% routed utilization gives 86.71 x 83.93 um
+[[goal]]
+figure = "die_area_um2"
+max = 7280.0

@@ -87,3 +87,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_re"
 max = 64.0
+
+# outline at RTL freeze: tiles at 58% routed utilization give 393 x 262 um (1.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 103000.0
