@@ -127,6 +127,221 @@ proc worst {delay corner args} {
   return [lindex $ends 0]
 }
 
+# A hierarchical pin has no timing node, so the clock arrival at a tile pin
+# is taken at the first cell behind it less the Elmore delay of the tile's
+# own wire from the pin to that cell, read from the tile SPEF. The result is
+# an estimate, without derating and for an ideal step at the pin.
+proc tile_wire_delays {port} {
+  global tiles
+  set spef $::env(TILE_SPEF)
+  set file [open $spef]
+  set names {}
+  set mode header
+  set cap_scale ""
+  set res_scale ""
+  set root ""
+  set loads {}
+  set caps {}
+  set neighbours {}
+  while {[gets $file line] >= 0} {
+    if {$mode eq "header"} {
+      if {[regexp {^\*C_UNIT\s+1\s+(PF|FF)} $line -> unit]} {
+        set cap_scale [dict get {PF 1000.0 FF 1.0} $unit]
+      } elseif {[regexp {^\*R_UNIT\s+1\s+(OHM|KOHM)} $line -> unit]} {
+        set res_scale [dict get {OHM 1.0 KOHM 1000.0} $unit]
+      } elseif {$line eq "*NAME_MAP"} {
+        set mode map
+      }
+      continue
+    }
+    if {$mode eq "map"} {
+      if {[regexp {^\*(\d+)\s+(\S+)$} $line -> id name]} {
+        dict set names "*$id" [string map {\\ {}} $name]
+      } elseif {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} {
+        set mode nets
+      } else {
+        continue
+      }
+    }
+    if {$mode eq "nets"} {
+      if {[regexp {^\*D_NET\s+(\S+)\s} $line -> id]} {
+        if {[dict exists $names $id]} {
+          set id [dict get $names $id]
+        }
+        if {$id eq $port} {
+          set mode CONN
+        }
+      }
+      continue
+    }
+    if {$line eq "*END"} {
+      break
+    }
+    if {[regexp {^\*(CONN|CAP|RES)$} $line -> section]} {
+      set mode $section
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    switch $mode {
+      CONN {
+        if {[lindex $fields 0] eq "*P"} {
+          set root [lindex $fields 1]
+        } elseif {[lindex $fields 0] eq "*I" && [lindex $fields 2] eq "I"} {
+          lappend loads [lindex $fields 1]
+        }
+      }
+      CAP {
+        set node [lindex $fields 1]
+        dict set caps $node [expr {[dict_value $caps $node] + [lindex $fields end] * $cap_scale}]
+      }
+      RES {
+        lassign $fields index from to resistance
+        set resistance [expr {$resistance * $res_scale}]
+        dict lappend neighbours $from [list $to $resistance]
+        dict lappend neighbours $to [list $from $resistance]
+      }
+    }
+  }
+  close $file
+  if {$cap_scale eq "" || $res_scale eq ""} {
+    refuse "no capacitance or resistance unit in $spef"
+  }
+  if {$root eq "" || ![llength $loads]} {
+    refuse "no parasitics of the port $port in $spef"
+  }
+
+  # load pin names and their input capacitance
+  set reference [get_full_name [lindex $tiles 0]]
+  set pin_names {}
+  foreach node $loads {
+    if {![regexp {^(\*\d+):(\S+)$} $node -> instance pin] || ![dict exists $names $instance]} {
+      refuse "unparsed load $node of $port in $spef"
+    }
+    set name [dict get $names $instance]/$pin
+    set pin [get_pins -quiet $reference/$name]
+    if {![llength $pin] || [$pin liberty_port] eq "NULL"} {
+      refuse "no cell model for $reference/$name, a load of $port"
+    }
+    set liberty [$pin liberty_port]
+    dict set caps $node [expr {[dict_value $caps $node] + [get_property $liberty capacitance]}]
+    dict set pin_names $node $name
+  }
+
+  # Elmore delay over the tree from the pin
+  set order [list $root]
+  set parent [dict create $root ""]
+  set resistance_up {}
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set node [lindex $order $i]
+    foreach item [dict_value $neighbours $node {}] {
+      lassign $item next resistance
+      if {$next eq [dict get $parent $node]} {
+        continue
+      }
+      if {[dict exists $parent $next]} {
+        refuse "the parasitics of $port in $spef are not a tree"
+      }
+      dict set parent $next $node
+      dict set resistance_up $next $resistance
+      lappend order $next
+    }
+  }
+  set downstream {}
+  foreach node [lreverse $order] {
+    dict set downstream $node [expr {[dict_value $downstream $node] + [dict_value $caps $node]}]
+    set up [dict get $parent $node]
+    if {$up ne ""} {
+      dict set downstream $up [expr {[dict_value $downstream $up] + [dict get $downstream $node]}]
+    }
+  }
+  set elmore [dict create $root 0.0]
+  foreach node [lrange $order 1 end] {
+    set up [dict get $parent $node]
+    dict set elmore $node [expr {[dict get $elmore $up] + [dict get $resistance_up $node] * [dict get $downstream $node] / 1000.0}]
+  }
+  set delays {}
+  dict for {node name} $pin_names {
+    if {![dict exists $elmore $node]} {
+      refuse "$name is not connected to $port in $spef"
+    }
+    dict set delays $name [dict get $elmore $node]
+  }
+  return $delays
+}
+
+proc dict_value {dictionary key {default 0.0}} {
+  if {[dict exists $dictionary $key]} {
+    return [dict get $dictionary $key]
+  }
+  return $default
+}
+
+# Clock arrivals of one reported path, from the clock edge: the top's driver
+# of the tile pin, the tile pin, the first cell in the tile and the flop
+proc clock_arrivals {text startpoint endpoint} {
+  global tile_wire
+  set found {}
+  set side ""
+  set edge 0.0
+  set previous {}
+  set crossed ""
+  foreach row [split $text \n] {
+    if {[regexp {^\s*(?:-?[\d.]+\s+)*(-?[\d.]+)\s+clock \S+ \((rise|fall) edge\)} $row -> time]} {
+      set side [expr {$side eq "" ? "launch" : "capture"}]
+      set edge $time
+      continue
+    }
+    if {[regexp {data (arrival|required) time} $row]} {
+      set side [expr {$side eq "launch" ? "between" : "done"}]
+      continue
+    }
+    if {$side ni {launch capture}} {
+      continue
+    }
+    if {[dict exists $found $side flop]} {
+      continue
+    }
+    if {[regexp {^\s+(\S+) \(det_tile\)\s*$} $row -> pin]} {
+      if {$crossed ne ""} {
+        refuse "the $side clock crosses two tile pins: $crossed and $pin"
+      }
+      set crossed $pin
+      dict set found $side driver $previous
+      continue
+    }
+    if {![regexp {^\s*(?:-?[\d.]+\s+)*(-?[\d.]+)\s+[\^v]\s+(\S+)\s+\(} $row -> time pin]} {
+      continue
+    }
+    set time [expr {$time - $edge}]
+    set previous [list $pin $time]
+    if {$crossed ne "" && ![dict exists $found $side pin]} {
+      regexp {^([^/]+)/(.+)$} $pin -> tile inner
+      set port [lindex [split $crossed /] end]
+      if {![dict exists $tile_wire $port]} {
+        dict set tile_wire $port [tile_wire_delays $port]
+      }
+      if {![dict exists $tile_wire $port $inner]} {
+        refuse "$pin is not a load of the tile pin $crossed"
+      }
+      dict set found $side pin [list $crossed [expr {$time - [dict get $tile_wire $port $inner]}]]
+      dict set found $side root $previous
+    }
+    regsub {/[^/]+$} [expr {$side eq "launch" ? $startpoint : $endpoint}] / flop
+    if {[string equal -length [string length $flop] $flop $pin]} {
+      dict set found $side flop $previous
+      set crossed ""
+    }
+  }
+  foreach side {launch capture} {
+    foreach item {driver pin root flop} {
+      if {![dict exists $found $side $item]} {
+        refuse "no $side clock arrival at the $item in the path from $startpoint to $endpoint"
+      }
+    }
+  }
+  return $found
+}
+
 file mkdir $out
 set report [open $out/flat_timing.rpt w]
 proc line {text} {
@@ -136,14 +351,17 @@ proc line {text} {
 }
 
 sta::set_report_path_format full_clock_expanded
+# input pins, hierarchical pins
+sta::set_report_path_fields 1 1 0 0 0 0 0 0
 set failures 0
-set checks {{max ss setup} {min ss hold} {min ff hold}}
+set checks {{max ss setup} {min ss hold} {max ff setup} {min ff hold}}
 set worst_ends {}
+set loop_ends {}
 
 # One row for each check of a section, and the worst path of each kind of
 # section kept for the path report. A section without paths fails.
 proc section {kind title args} {
-  global checks failures worst_ends
+  global checks failures worst_ends loop_ends
   foreach check $checks {
     lassign $check delay corner name
     set end [worst $delay $corner {*}$args]
@@ -163,15 +381,22 @@ proc section {kind title args} {
     line [format "%-4s  %-44s %-5s %-3s %9.1f  %s to %s" [expr {$ok ? "PASS" : "FAIL"}] \
       $title $name $corner $slack $startpoint $endpoint]
     set key "$kind, $name at $corner"
-    if {![dict exists $worst_ends $key] || $slack < [lindex [dict get $worst_ends $key] 0]} {
+    set text ""
+    if {$kind eq "accumulator loop" || ![dict exists $worst_ends $key] || $slack < [lindex [dict get $worst_ends $key] 0]} {
       sta::redirect_string_begin
       sta::report_path_end $end
-      dict set worst_ends $key [list $slack $title [sta::redirect_string_end]]
+      set text [sta::redirect_string_end]
+    }
+    if {![dict exists $worst_ends $key] || $slack < [lindex [dict get $worst_ends $key] 0]} {
+      dict set worst_ends $key [list $slack $title $text]
+    }
+    if {$kind eq "accumulator loop"} {
+      dict set loop_ends $title $name $corner [list $slack $startpoint $endpoint $text]
     }
   }
 }
 
-line "Flat timing of speke_det over [llength $tiles] tiles (slack in ps, setup at SS, hold at SS and FF)"
+line "Flat timing of speke_det over [llength $tiles] tiles (slack in ps, setup and hold at SS and FF)"
 line ""
 
 # whole design
@@ -183,6 +408,13 @@ section "all paths" "all paths"
 foreach tile $tiles {
   set name [get_full_name $tile]
   section accumulators "accumulators $name" -to [data_pins [group "^$name/sum_\[iqg\]\\\["]]
+}
+
+# The single-cycle loop itself, from the sums back into the sums
+foreach tile $tiles {
+  set name [get_full_name $tile]
+  set sums [group "^$name/sum_\[iqg\]\\\["]
+  section "accumulator loop" "loop $name" -from $sums -to [data_pins $sums]
 }
 
 # Residual path, stage k being loaded at the k-th edge after the copy A read.
@@ -251,6 +483,37 @@ dict for {key item} $worst_ends {
   lassign $item slack title text
   puts $paths "Worst $key: $title"
   puts $paths $text
+}
+
+# Clock arrivals of each tile's worst loop path, and the path itself
+set tile_wire {}
+line ""
+line "Accumulator loops, clock arrival from the clock edge (tile pin estimated)"
+line [format "%-14s %-5s %-3s %11s %11s %11s %11s %9s" path check "" "launch pin" "launch flop" "capture pin" "capture flop" slack]
+dict for {title by_check} $loop_ends {
+  dict for {name by_corner} $by_check {
+    dict for {corner item} $by_corner {
+      lassign $item slack startpoint endpoint text
+      set arrivals [clock_arrivals $text $startpoint $endpoint]
+      set values {}
+      foreach side {launch capture} {
+        foreach point {pin flop} {
+          lappend values [lindex [dict get $arrivals $side $point] 1]
+        }
+      }
+      line [format "%-14s %-5s %-3s %11.1f %11.1f %11.1f %11.1f %9.1f" $title $name $corner {*}$values $slack]
+      puts $paths "Accumulator $title, $name at $corner"
+      foreach side {launch capture} {
+        set summary {}
+        foreach point {driver pin root flop} label {"top driver" "tile pin" "tile root" "flop"} {
+          lassign [dict get $arrivals $side $point] pin time
+          lappend summary [format "%s %s %.1f" $label $pin $time]
+        }
+        puts $paths "  $side clock: [join $summary {, }]"
+      }
+      puts $paths $text
+    }
+  }
 }
 close $paths
 
