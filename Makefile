@@ -122,8 +122,9 @@ $(B)/3_place.odb: $(B)/stamps/3_place | $(B)/3_1_place_gp.odb
 # Clock tree, then repair on it
 CTS_SCRIPTS := flow/cts.tcl $(if $(filter det_tile,$(LEVEL)),,flow/cts_trunk.tcl)
 
+# The top's trunk is balanced to the clock tree paths of the tile's SS view
 $(B)/stamps/4_1_cts: $(B)/stamps/3_place FORCE
-	@$(STAMP) $@ $< $(CTS_SCRIPTS) $(COMMON) $(SDC)
+	@$(STAMP) $@ $< $(CTS_SCRIPTS) $(COMMON) $(SDC) $(filter %_ss.lib,$(TILE_LIBS))
 
 $(B)/4_1_cts.odb: $(B)/stamps/4_1_cts | $(B)/3_place.odb
 	$(call run,$(OPENROAD) flow/cts.tcl,4_1_cts)
@@ -210,7 +211,8 @@ handoff: views $(B)/6_final.gds
 	cp $(B)/6_final.gds build/handoff/$(LEVEL).gds
 	cp $(B)/6_final.v build/handoff/$(LEVEL).v
 	cp $(B)/6_final.spef build/handoff/$(LEVEL).spef
-	cp $(SDC) $(SDC_SHIFT) build/handoff/
+	$(call run,env CORNER=ss SDC_IN=$(SDC) SDC_OUT=build/handoff/$(LEVEL)_func.sdc $(OPENROAD) scripts/handoff_sdc.tcl,8_handoff_sdc_func)
+	$(call run,env CORNER=ss SDC_IN=$(SDC_SHIFT) SDC_OUT=build/handoff/$(LEVEL)_shift.sdc $(OPENROAD) scripts/handoff_sdc.tcl,8_handoff_sdc_shift)
 
 tile-views:
 	@$(MAKE) --no-print-directory LEVEL=det_tile views

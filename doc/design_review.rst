@@ -202,9 +202,17 @@ Rows R14 to R18 come from a second reading of the plan.
        SPEF). Read back into the same session, that SPEF turns the path
        from +64.7 to -174.9 ps.
      - serious
-     - None yet, the cause is not found. Until then the flow's own slack
-       at the top is not a guide to sign-off.
-     - Run 11; ``scripts/flat_timing.sh``.
+     - Cause found in run 16: in this OpenROAD build ``extract_parasitics``
+       annotates nothing into the timer. After it every net keeps its
+       placement estimate, and a net without one reads no wire at all
+       (22,940 of the tile's 31,911 nets), while ``write_spef`` writes the
+       whole extraction. Every extracted figure of the flow up to run 15
+       was therefore a placement estimate, which on the tile came within a
+       few ps of sign-off and at the top read a detoured net at a quarter
+       of its load. Each stage that extracts now writes its SPEF and reads
+       it back before it times or repairs.
+     - Runs 11 and 16; the flow's stage reports against sign-off in
+       run 17.
    * - R24
      - The tile's useful skew delays its fuse results by up to 55 ps, which
        closes the tile's setup but puts the flat insertion at 630 ps on

@@ -66,9 +66,8 @@ Clock
 -----
 
 The ``clk`` tree starts at the south-west corner, climbs the west margin
-to the spine and runs along it to a balanced four-way split, one branch for
-each tile column.
-Each branch feeds the two tiles of its column and the spine flops nearby.
+to the spine and runs along it to the die centre, where it splits for the
+tiles and feeds the spine's register tree.
 The insertion delay from the ``clk`` pin to any flop is at most 595 ps at
 every corner, split as below.
 
@@ -78,22 +77,28 @@ every corner, split as below.
    * - Part
      - Insertion budget
      - Skew budget
-   * - Trunk to a tile's clock pin
-     - 230 ps
-     - 40 ps within the spine
+   * - Trunk to the centre
+     - 170 ps
+     -
+   * - Centre to a tile's clock pin
+     - 90 ps
+     - 10 ps between tiles
    * - Inside the tile
      - 300 ps
+     - 40 ps
+   * - Centre to a spine flop
+     - 340 ps
      - 40 ps
    * - Between the levels
      -
      - 20 ps
    * - Margin
-     - 65 ps
+     - 35 ps
      -
 
-A tile's clock pin is reached earlier than the spine flops by the tile's
-own insertion delay, taken from its routed timing view, so the flops of
-both levels share one mean arrival.
+The flops of both levels share one mean arrival, so a tile's clock pin is
+reached earlier than the spine flops by the tile's own insertion delay,
+taken from its routed timing view.
 The SRAM clock pins join the register tree after it is built.
 
 The clock stage (``flow/cts.tcl`` and ``flow/cts_trunk.tcl``) builds it
@@ -102,36 +107,43 @@ First the SRAM and tile clock pins are taken off the net, because the
 tree builder would otherwise put them on a macro tree of its own and
 delay every register to match the tiles' insertion, which put the spine
 flops at 1.2 to 1.5 ns in a first trial.
-Then the tree builder makes the register tree in LVT, gated branches
-included.
+Then the tree builder makes the register tree, gated branches included,
+with the ``clk`` pin moved for the while to the die centre, so the tree
+grows from there.
+Built from the corner pin in runs 08 to 11, the tree averaged 531 ps at SS
+and the tiles, delayed to match, reached 630 ps.
+The top's tree is in SLVT, which took its leaves from about 565 to 505 ps
+at SS on placement estimates (run 17).
 Each SRAM then gets a copy of the nearest leaf buffer of its own ungated
 tree, fed from that buffer's input.
-Last, the tile trunk is laid by hand: an SLVT BUFx16f every 150 um from
-the corner pin up the west margin, along the spine's centre line to the
+The tile trunk is laid by hand: an SLVT BUFx16f every 150 um from the
+corner pin up the west margin and along the spine's centre line to the
 die centre, then one split for each half and one for each column.
 Each column tap drives the two tile pins that face each other across the
 spine, so all eight pins see the same path.
-The trunk nets carry a rule of double width and spacing.
+The register tree's roots hang on the trunk at the centre.
+The trunk nets carry a rule of double spacing, set here and kept through
+every later route.
 The trunk is in SLVT because an LVT BUFx12 every 70 um takes 1.1 ps/um at
 SS, which alone would spend the 595 ps cap over the trunk's 520 um.
-Each leaf net of the spine whose flops arrive more than about 20 ps
+
+The tree builder hangs the few flops of a gated branch on one buffer
+however far apart they lie, and such leaves reached 245 ps of clock slew
+at TT in run 11.
+Every leaf wider than 30 um is therefore split into groups at most 24 um
+across, each but the nearest with a copy of the driver at its centre.
+Each leaf net of the spine whose flops arrive more than about 30 ps
 before the latest tenth then waits behind buffers at its driver, since
 the tree builder leaves its gated branches up to 100 ps apart.
-Finally the side that arrives first waits behind buffers at the pin until
-the spine flops' mean arrival meets the tile pins' arrival plus the tile's
-insertion delay, the middle of its SS view's shortest and longest clock
-paths (214.4 ps from the tile of run 07), first on placement estimates and then on a
-global route with the routing stage's layer adjustments.
-Balanced to the tile's longest path alone and on a global route without
-those adjustments, the tiles' flops arrived about 40 ps before the spine's
-at SS and 50 to 90 ps before at FF on the routing stage's own route, and
-hold repair padded about 2,000 tile outputs on the tree of run 09.
+Last, the side that arrives first waits behind buffers beside its heads
+at the centre until the spine flops' mean arrival meets the tile pins'
+arrival plus the tile's insertion delay, the middle of its SS view's
+shortest and longest clock paths (239.5 ps for the tile of run 16), first
+on placement estimates and then on a global route with the routing
+stage's layer adjustments.
 The trunk is routed on M4 to M7 with the other clock nets, since the
-router has no layer range for single nets, so it is not held to M6 and M7
-as planned; the router picks the layer of each segment.
-The trunk's rule of double width left 72 Rect Only violations on M5 where
-it meets the tile clock pins, so the ECO stage routes the trunk again with
-double spacing at the normal width.
+router has no layer range for single nets, so the router picks the layer
+of each segment.
 
 Timing closure
 --------------
@@ -139,6 +151,10 @@ Timing closure
 Setup and hold are repaired on extracted parasitics in the ECO stage
 (``flow/eco.tcl``), after a first detailed route, and every signal net is
 then routed again.
+Each stage that extracts writes its SPEF and reads it back, because
+``extract_parasitics`` in this OpenROAD build leaves the timer on its
+earlier estimates (run 16).
+Slew, load and fanout are repaired first.
 Global routing repairs only slew, load and, in the tile, hold.
 Setup is repaired to a 10 ps margin, since the second route moves slacks
 by several ps either way.

@@ -31,11 +31,47 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register tree in LVT
+# Spine tree from the die centre
+# Rooted at the clk pin in the southwest corner, the spine's register tree
+# averaged 531 ps at SS (run 11), and the tiles, delayed to match, reached
+# 630 ps. The tree is built from the point where the tile trunk splits
+# instead: the pin stands there while the tree builder runs, and the
+# trunk then feeds the tree's root from the real pin.
+if {[llength $tiles]} {
+  set pin_xs {}
+  set pin_ys {}
+  foreach tile $tiles {
+    lassign [pin_center [$tile findITerm clk]] x y
+    lappend pin_xs $x
+    lappend pin_ys $y
+  }
+  set pin_xs [lsort -integer -unique $pin_xs]
+  set tree_root_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1] + [lindex $pin_xs 2] + [lindex $pin_xs 3]) / 4}]
+  set tree_root_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+  set clock_bterm [$block findBTerm clk]
+  set clock_bpin [lindex [$clock_bterm getBPins] 0]
+  set box [lindex [$clock_bpin getBoxes] 0]
+  set clock_pin_shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$clock_bpin getPlacementStatus]]
+  set half_width [expr {([$box xMax] - [$box xMin]) / 2}]
+  set half_height [expr {([$box yMax] - [$box yMin]) / 2}]
+  set layer [$box getTechLayer]
+  odb::dbBPin_destroy $clock_bpin
+  set clock_bpin [odb::dbBPin_create $clock_bterm]
+  odb::dbBox_create $clock_bpin $layer \
+    [expr {$tree_root_x - $half_width}] [expr {$tree_root_y - $half_height}] \
+    [expr {$tree_root_x + $half_width}] [expr {$tree_root_y + $half_height}]
+  $clock_bpin setPlacementStatus PLACED
+}
+
+# Register tree
+# The top's tree sets the level that the tiles are balanced to, and in
+# LVT it took about 400 ps at SS below the trunk (run 17 at placement),
+# so the top builds it in SLVT.
 repair_clock_inverters
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_vt [expr {[llength $tiles] ? "SL" : "L"}]
+set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $tree_vt}]
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
+  -root_buf BUFx12_ASAP7_75t_$tree_vt \
   -buf_list $buffers \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
@@ -43,6 +79,14 @@ clock_tree_synthesis \
   -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
+
+if {[llength $tiles]} {
+  odb::dbBPin_destroy $clock_bpin
+  set clock_bpin [odb::dbBPin_create $clock_bterm]
+  lassign $clock_pin_shape layer x_min y_min x_max y_max status
+  odb::dbBox_create $clock_bpin $layer $x_min $y_min $x_max $y_max
+  $clock_bpin setPlacementStatus $status
+}
 
 # SRAMs on the register tree
 # Each SRAM gets a copy of the nearest leaf buffer of its own ungated

@@ -5,9 +5,15 @@
 # splits twice, once for each half and once for each column. A column's
 # tap in the spine drives the clock pins of its two tiles, which face each
 # other across the spine, so every tile sees the same path. The register
-# tree is then delayed until the spine flops meet the tiles' flops, that
-# is, until each tile pin leads the spine flops by the tile's own
-# insertion delay.
+# tree, built from the die centre, hangs on the trunk there. The earlier
+# of the two is then delayed at the centre until the spine flops meet the
+# tiles' flops, that is, until each tile pin leads the spine flops by the
+# tile's own insertion delay.
+
+# The tree builder left leaf buffers outside the core, where the buffers
+# of the balance below followed them and stopped the global router
+# (STT-0009)
+detailed_placement
 
 # The trunk is about 520 um long. At SS an LVT BUFx12 every 70 um takes
 # 1.1 ps/um, which alone would use the whole 595 ps insertion cap, so the
@@ -69,12 +75,23 @@ set centre_x [expr {($west_x + $east_x) / 2}]
 
 # Climb and run to the centre
 set clock_net [$block findNet clk]
+set spine_heads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend spine_heads $iterm
+  }
+}
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set trunk_first_net [trunk_buffer $clock_net $port_x [expr {$port_y + 2 * $dbu}]]
-set trunk_first [lindex [[$trunk_first_net getFirstOutput] getInst] 0]
 set centre [trunk_path $trunk_first_net [list [list $port_x $port_y] [list $port_x $spine_y] [list $centre_x $spine_y]]]
+set centre_name [$centre getName]
+foreach iterm $spine_heads {
+  $iterm disconnect
+  $iterm connect $centre
+}
+puts "Register tree: [llength $spine_heads] roots on the trunk at the centre"
 
 # Halves, columns and tile pins
 foreach {half_x half_columns} [list $west_x [list $x0 $x1] $east_x [list $x2 $x3]] {
@@ -88,8 +105,12 @@ foreach {half_x half_columns} [list $west_x [list $x0 $x1] $east_x [list $x2 $x3
 }
 puts "Tile trunk: $trunk_count buffers"
 
-# Double width and spacing on the trunk
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunk
+# With double width as well, the router left 72 Rect Only violations on
+# M5 where the trunk meets the tile pins (run 11). The rule is set here
+# and kept through every later route, since a change of rule between the
+# routes moved the clock arrivals after hold repair (run 11).
+create_ndr -name clock_trunk -spacing {*2}
 foreach net [$block getNets] {
   if {[string match clkbuf_trunk_* [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -163,40 +184,45 @@ foreach pin $tile_pins {
 }
 set delay_count 0
 
-# Buffers at the clock pin ahead of the later side's head, about 25 ps each.
-# They are made by odb edits and legalised by the stage's detailed
-# placement: insert_buffer legalises each at once, and after a global
-# route that stops with a floating-point exception in the detailed
-# placer (dpl::Opendp::pointOffMacro).
+# Buffers ahead of the earlier side's heads at the centre, about 25 ps
+# each. Each head gets a chain of its own beside it: one buffer in front
+# of both halves drove their 190 um of trunk and delayed the tiles by
+# 130 ps (run 17). They are made by odb edits and legalised by the
+# stage's detailed placement: insert_buffer legalises each at once, and
+# after a global route that stops with a floating-point exception in the
+# detailed placer (dpl::Opendp::pointOffMacro).
 proc delay_side {gap} {
-  global block port_x port_y dbu trunk_first delay_count
-  set clock_net [$block findNet clk]
-  set loads {}
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && (($gap > 0) != ($inst eq $trunk_first))} {
-      lappend loads $iterm
+  global block centre_name delay_count
+  set side [expr {$gap > 0 ? "spine" : "tiles"}]
+  set centre_net [$block findNet $centre_name]
+  set heads {}
+  foreach iterm [$centre_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    set on_tiles [expr {[string match clkbuf_trunk_* $name] || [string match clkbuf_balance_tiles_* $name]}]
+    if {$on_tiles == ($side eq "tiles")} {
+      lappend heads $iterm
     }
   }
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  for {set added 0} {$added < max(1, int(abs($gap) / 35))} {incr added} {
-    set name clkbuf_balance_$delay_count
-    set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
+  foreach head $heads {
+    lassign [[$head getInst] getLocation] x y
+    $head disconnect
+    set net $centre_net
+    for {set added 0} {$added < max(1, int(abs($gap) / 35))} {incr added} {
+      set name clkbuf_balance_${side}_$delay_count
+      set inst [odb::dbInst_create $block $master $name]
+      [$inst findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$inst findITerm Y] connect $net
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr delay_count
     }
-    [$inst findITerm A] connect $clock_net
-    [$inst findITerm Y] connect $net
-    $inst setLocation $port_x [expr {$port_y + 3 * $dbu}]
-    $inst setPlacementStatus PLACED
-    set loads [list [$inst findITerm A]]
-    if {$gap < 0} {
-      set trunk_first $inst
-    }
-    incr delay_count
+    $head connect $net
   }
 }
 
@@ -227,16 +253,21 @@ proc balance {label estimate} {
 set_propagated_clock [all_clocks]
 
 # Leaf balance in the spine
-# The tree builder leaves the gated branches up to 100 ps apart (455 to
-# 550 ps at SS), whatever their place, so every leaf net whose flops
-# arrive well before the latest tenth waits behind buffers at its driver's
-# clock input.
-proc leaf_balance {round} {
-  global flop_insts
+# The tree builder leaves the gated branches up to 100 ps apart, whatever
+# their place (455 to 550 ps at SS in run 08), so every leaf net whose
+# flops arrive well before the latest tenth waits behind buffers at its
+# driver's clock input, about 30 ps each at placement. Counts are
+# rounded down and the balance runs three times: at 22 ps a buffer and
+# rounded up, leaves overshot the target by up to 40 ps, among them the
+# port registers of the samples, which then missed input hold by 80 ps
+# (run 17). The tile keeps its tree as built: balanced so on
+# placement estimates, its fuse products came 50 ps before their operands
+# once routed and extracted (-113.6 ps, run 16).
+proc leaf_balance {round flops} {
   estimate_parasitics -placement
   set leaves {}
   set arrivals {}
-  foreach inst $flop_insts {
+  foreach inst $flops {
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     lappend arrivals $arrival
     dict lappend leaves [[$inst findITerm CLK] getNet] $arrival
@@ -246,7 +277,7 @@ proc leaf_balance {round} {
   set added 0
   dict for {net times} $leaves {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set count [expr {int(($target - $mean) / 22.0 + 0.3)}]
+    set count [expr {int(($target - $mean) / 30.0)}]
     set driver [$net getFirstOutput]
     if {$count < 1 || $driver eq "NULL"} {
       continue
@@ -266,8 +297,119 @@ proc leaf_balance {round} {
   }
   puts [format "Leaf balance round %d: target %.1f ps, %d buffers" $round $target $added]
 }
-leaf_balance 0
-leaf_balance 1
+
+# Long leaves
+# The tree builder hangs the few flops of a gated branch on one buffer
+# however far apart they lie. Leaves up to 100 um across reached 245 ps
+# of clock slew at TT (run 11, limit 60), so the flops of every leaf wider
+# than 30 um are grouped at most 24 um across, and each group but the one
+# nearest the driver gets a copy of the driver at its centre, fed from the
+# driver's input, so the leaves keep their depth. A clock gate is not
+# copied: its far groups wait behind a buffer of their own.
+proc split_leaves {} {
+  global block dbu
+  set limit [expr {30 * $dbu}]
+  set size [expr {24 * $dbu}]
+  set nets 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_trunk_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set sinks {}
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [pin_center $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    if {[tcl::mathfunc::max {*}$xs] - $x_min <= $limit && [tcl::mathfunc::max {*}$ys] - $y_min <= $limit} {
+      continue
+    }
+    set groups {}
+    foreach iterm $sinks x $xs y $ys {
+      dict lappend groups [list [expr {($x - $x_min) / $size}] [expr {($y - $y_min) / $size}]] [list $iterm $x $y]
+    }
+
+    # Group centres, the nearest to the driver staying on it
+    set driver_inst [$driver getInst]
+    lassign [pin_center $driver] driver_x driver_y
+    set centres {}
+    set nearest {}
+    set nearest_distance {}
+    dict for {key members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+      }
+      set count [llength $members]
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      dict set centres $key [list $x $y]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest eq {} || $distance < $nearest_distance} {
+        set nearest $key
+        set nearest_distance $distance
+      }
+    }
+    set is_buffer [string match BUF* [[$driver_inst getMaster] getName]]
+    set master [expr {$is_buffer ? [$driver_inst getMaster] : [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]}]
+    dict for {key members} $groups {
+      if {$is_buffer && $key eq $nearest} {
+        continue
+      }
+      set name clkbuf_split_$added
+      set inst [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block ${name}_clk]
+      $copy_net setSigType CLOCK
+      if {$is_buffer} {
+        [$inst findITerm A] connect [[$driver_inst findITerm A] getNet]
+      } else {
+        [$inst findITerm A] connect $net
+      }
+      [$inst findITerm Y] connect $copy_net
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [dict get $centres $key] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+    incr nets
+  }
+  puts "Long leaves: $nets nets split, $added driver copies and buffers"
+}
+split_leaves
+detailed_placement
+
+foreach round {0 1 2} {
+  leaf_balance $round $flop_insts
+}
 balance placement {estimate_parasitics -placement}
 
 # Placement estimates price every clock wire as M5 and ignore the trunk's
@@ -287,7 +429,7 @@ proc global_routing_adjustments {} {
 # spine flops read 25 ps earlier at FF than on the stage's own route.
 balance "global route" {apply {{} {
   global_routing_adjustments
-  global_route -congestion_iterations 20
+  global_route -congestion_iterations 20 -allow_congestion
   estimate_parasitics -global_routing
 }}}
-puts "Balance: $delay_count buffers at the clock pin"
+puts "Balance: $delay_count buffers at the centre"

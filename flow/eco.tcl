@@ -6,7 +6,7 @@ open_clocked_stage $level_dir/5_2_route.odb
 set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_stage 5_3_eco_before
 report_stage 5_3_eco_before
 
 # At the top, the first resize of repair_timing crashed in the global
@@ -56,8 +56,10 @@ if {$level eq "det_tile"} {
 }
 
 # Repair on extracted parasitics
-# Every wire is routed again below, which moved tile slacks by up to 8 ps
-# either way (run 12), so setup is repaired to a 10 ps margin.
+# Slew, load and fanout first. Every wire is routed again below, which
+# moved tile slacks by up to 8 ps either way (run 12), so setup is
+# repaired to a 10 ps margin.
+repair_design
 repair_timing -setup -setup_margin 10
 
 # Second round of useful skew in the tile
@@ -113,19 +115,6 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
-  }
-}
-
-# Trunk rule
-# With double width, the router left 72 Rect Only violations on M5 where
-# the trunk meets the tile clock pins (run 11), so the ECO routes the
-# trunk with double spacing at the normal width.
-if {$level ne "det_tile"} {
-  create_ndr -name clock_trunk_spacing -spacing {*2}
-  foreach net [$block getNets] {
-    if {[string match clkbuf_trunk_* [$net getName]]} {
-      assign_ndr -ndr clock_trunk_spacing -net [$net getName]
-    }
   }
 }
 

@@ -7,7 +7,7 @@ open_clocked_stage $level_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_stage 5_4_swap_before
 report_stage 5_4_swap_before
 
 # The ECO stage routes every net again, which leaves a few paths a few ps

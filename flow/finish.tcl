@@ -20,7 +20,6 @@ write_def $level_dir/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $level_dir/6_final.v
 
 # The kit has one set of extraction rules, which serves every corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/6_final.spef
+extract_stage 6_final
 
 report_stage 6_final

@@ -11,37 +11,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core is sized for 58% utilization of the placed tile. Placement adds
-# to the synthesized area: scan flops (about 12%), taps (2%), and the tree,
-# repair and hold buffers (about 14%), so we take a growth of 1.30.
-set growth 1.30
-set utilization 0.58
+# The core is the specification's outline (Outline from the routed tile):
+# the routed tile's cells at 58% need at most 84.55 x 81.77 um, with a
+# 1.08 um edge all round. Widths step by 0.432 um, a whole number of
+# sites and of M5 tracks, and heights by two rows, so both are rounded
+# down to stay inside the outline.
+source $::env(FLOW_DIR)/outline.tcl
+set margin $edge_margin
+set x_step 0.432
+set y_step [expr {2 * $row_height}]
+set core_width [expr {floor($tile_core_width / $x_step + 1e-6) * $x_step}]
+set core_height [expr {floor($tile_core_height / $y_step + 1e-6) * $y_step}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * $growth / $utilization}]
-
-# The tile's shape is chosen so that the whole block, with its two rows of
-# tiles, channels and spine, comes to the block's aspect ratio
-source $::env(FLOW_DIR)/outline.tcl
-set margin 1.08
-# Widths step by 0.432 um, a whole number of sites and of M5 tracks
-set x_step 0.432
-set y_step [expr {2 * $row_height}]
-set width_extra [expr {2 * $edge_margin + 2 * $side_margin + ($tile_columns - 1) * $tile_channel}]
-set height_extra [expr {2 * $edge_margin + $spine_height}]
-set slack [expr {$block_aspect * $height_extra - $width_extra - 2 * $margin * ($tile_columns - 2 * $block_aspect)}]
-set quadratic_a [expr {double($tile_columns)}]
-set quadratic_c [expr {2 * $block_aspect * $core_area}]
-set core_width [expr {($slack + sqrt($slack * $slack + 4 * $quadratic_a * $quadratic_c)) / (2 * $quadratic_a)}]
-set core_width [expr {ceil($core_width / $x_step) * $x_step}]
-set core_height [expr {ceil($core_area / $core_width / $y_step) * $y_step}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Tile: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "Tile: synthesized cell area %.1f um2 (%.1f%% of the core), core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -93,11 +93,15 @@ lassign [master_size fakeram7_256x34] residual_bank_width residual_bank_height
 set bank_y [snap [expr {$spine_bottom + ($spine_height - $row_bank_height) / 2}] $y_step]
 
 # Sample banks stacked at the west end, pins east
+# Stacked flush, the router left a spacing error between the top pin of
+# the lower bank and a wire to the upper bank's bottom pin (run 11), so
+# the banks stand 4 um apart, halos touching.
+set sample_gap 4.0
 set x [snap_up $core_x $x_step]
-set y $bank_y
+set y [snap [expr {$spine_bottom + ($spine_height - 2 * $sample_bank_height - $sample_gap) / 2}] $y_step]
 foreach bank {u_smp_0 u_smp_1} {
   place_macro -macro_name [[find_macro fakeram7_256x32 $bank.*] getName] -location [list $x $y] -orientation MY
-  set y [expr {$y + $sample_bank_height}]
+  set y [snap_up [expr {$y + $sample_bank_height + $sample_gap}] $y_step]
 }
 
 # Channel copies A and B. The two banks of a copy face each other across a

@@ -18,6 +18,18 @@ proc open_clocked_stage {checkpoint {corners {ss ff}}} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Extraction, written and read back
+# extract_parasitics left some nets at their earlier estimate in the
+# timer (on the top of run 11 a 38.6 fF net kept 9.8 fF, 240 ps of setup),
+# while the SPEF that it writes holds them all. The flow times what
+# sign-off reads.
+proc extract_stage {name} {
+  global level_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $level_dir/$name.spef
+  read_spef $level_dir/$name.spef
+}
+
 # Setup and hold figures of every scene, and the tree, into one report
 proc report_stage {name} {
   global level_dir

@@ -11,3 +11,7 @@ set tile_channel 8.0
 set spine_height 92.0
 set side_margin 10.0
 set edge_margin 1.08
+# The tile's core at 58% routed utilization (specification, Outline from
+# the routed tile)
+set tile_core_width 84.55
+set tile_core_height 81.77

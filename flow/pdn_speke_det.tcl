@@ -22,15 +22,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Core grid
-# Rails and M5 straps match the tile's. M6 (0.288 um at 10.8 um) crosses
+# Rails match the tile's, and the M5 straps lie on every other one of the
+# tile's strap positions as well. At the tile's pitch (5.376 um), 14.4 mV
+# (2.05%) dropped along the rails to a spine clock buffer beside an SRAM
+# (run 11), so the spine has twice as many. M6 (0.288 um at 10.8 um) crosses
 # every tile strap about eight times, and M7 (0.544 um at 12.8 um) brings
 # the mesh's current down; they take about 7% and 10% of the signal tracks
 # on those layers. M8 and M9 carry only power, so they are wide (1.6 um)
 # and dense (6.4 um): M9 is thin, and the top keeps only 2% of drop.
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.356
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.356
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 12.8 -offset 3.2
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 6.4 -offset 1.6

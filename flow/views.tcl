@@ -39,6 +39,19 @@ write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $lev
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
+  # The top's M8 and M9 carry only its supply straps, which are pins, so
+  # the chip may route between them there
+  if {$level ne "det_tile"} {
+    set file [open $views/$level.lef]
+    set text [read $file]
+    close $file
+    set obstruction [regexp -inline {\n  OBS\n.*?\n  END\n} $text]
+    set kept [regsub -all {    LAYER M[89] ;\n(     RECT [^\n]*\n)*} [lindex $obstruction 0] {}]
+    set file [open $views/$level.lef w]
+    puts -nonewline $file [string map [list [lindex $obstruction 0] $kept] $text]
+    close $file
+  }
+
   # Pin order: each port's edge, layer and position
   set block [ord::get_db_block]
   set die [$block getDieArea]

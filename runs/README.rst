@@ -207,6 +207,17 @@ estimate.
      - 32,331
      - 87.7 × 85.3
 
+   * - `16 <16_tile_outline.rst>`_
+     - det_tile
+     - 6
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +10.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 32,724
+     - 86.4 × 83.7
    * - `11 <11_top_routed.rst>`_
      - speke_det
      - 6

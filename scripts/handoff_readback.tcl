@@ -80,7 +80,7 @@ foreach net {VDD VSS} {
     continue
   }
   lassign [dict get $supplies $net] type shapes layers
-  check [expr {[llength $layers] && [lsearch -not -regexp $layers {^M[89]$}] < 0}] \
+  check [expr {[lsort $layers] eq {M8 M9}}] \
     "supply pin $net ([string tolower $type]), $shapes shapes on [join $layers {, }]"
 }
 
@@ -99,7 +99,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     lappend missing $layer
   }
 }
-check [expr {![llength $missing]}] "obstructions on [join $obstructed {, }][expr {[llength $missing] ? ", none on [join $missing {, }]" : ""}]"
+set extra [lsearch -all -inline -not -regexp $obstructed {^M[1-7]$}]
+check [expr {![llength $missing] && ![llength $extra]}] \
+  "obstructions on [join $obstructed {, }][expr {[llength $missing] ? ", none on [join $missing {, }]" : ""}][expr {[llength $extra] ? ", not expected on [join $extra {, }]" : ""}]"
 
 # timing models, one a corner
 foreach corner {ss tt ff} {
