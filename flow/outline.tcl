@@ -11,7 +11,10 @@ set tile_channel 8.0
 set spine_height 92.0
 set side_margin 10.0
 set edge_margin 1.08
-# The tile's core at 58% routed utilization (specification, Outline from
-# the routed tile)
+# The tile's core holds the cells of the first routed tile (run 05) at
+# 58% utilization, at its width (specification, Outline from the routed
+# tile)
+set utilization 0.58
+set tile_cell_area 4010.0
 set tile_core_width 84.55
-set tile_core_height 81.77
+set tile_core_height [expr {$tile_cell_area / $utilization / $tile_core_width}]
