@@ -88,7 +88,7 @@ $(B)/1_synth.v: $(B)/stamps/1_synth
 
 # Floorplan and power grid
 $(B)/stamps/2_1_floorplan: $(B)/stamps/1_synth FORCE
-	@$(STAMP) $@ $< flow/floorplan_$(LEVEL).tcl $(COMMON) $(TILE_LEF)
+	@$(STAMP) $@ $< flow/floorplan_$(LEVEL).tcl flow/outline.tcl $(COMMON) $(TILE_LEF)
 
 $(B)/2_1_floorplan.odb: $(B)/stamps/2_1_floorplan | $(B)/1_synth.v
 	$(call run,$(OPENROAD) flow/floorplan_$(LEVEL).tcl,2_1_floorplan)

@@ -191,10 +191,11 @@ Rows R14 to R18 come from a second reading of the plan.
        top of run 11 that second route moved the tile pins and spine flops
        enough to turn +10 ps of hold into -43 ps at FF.
      - serious
-     - None yet. The trunk's final rule belongs in the clock stage, and
-       the repair has to follow the last route or the last route has to
-       touch only the repaired nets.
-     - Run 11 (the flow's own reports and the whole sign-off run).
+     - The trunk's rule (double spacing) is set in the clock stage and
+       kept through every later route. Still open: in run 17 the ECO's
+       hold repair stopped after 6 buffers with -91.8 ps left (RSZ-0064),
+       so the second route could not be judged on hold.
+     - Runs 11 and 17 (the flow's own reports).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
        where sign-off and the project's flat timing on the flow's own SPEF
@@ -218,6 +219,30 @@ Rows R14 to R18 come from a second reading of the plan.
        closes the tile's setup but puts the flat insertion at 630 ps on
        those flops, over the 595 ps cap.
      - serious
-     - None yet. The cap or the skew has to give, or the tile pin has to
-       be reached earlier.
-     - Run 15 (tile sign-off) and run 11 (``scripts/clock_tree.sh``).
+     - The register tree grows from the die centre in SLVT, which reaches
+       the tile pins earlier: in run 17 the tiles' latest flop came at
+       561.1 ps at SS with the useful skew unchanged. The spine's latest
+       leaf (601.5 ps) is now over the cap instead (R26).
+     - Run 15 (tile sign-off), runs 11 and 17 (``scripts/clock_tree.sh``).
+   * - R25
+     - With the top's M5 straps at half pitch, the VSS straps end 0.1 um
+       below the north tiles' pin edge, and the router leaves 106 spacing
+       and short markers between them and the wires to the tile pins.
+     - serious
+     - Not yet in the flow: a halo of 1.08 um on the tiles' macro grid
+       ends the straps 2.3 um below the edge (tried on the floorplan of
+       run 17 alone).
+     - Run 17 (routing reports and sign-off).
+   * - R26
+     - The spine's gated trees have level-one nets up to 80 × 86 um wide
+       (the copies of split leaf drivers hang on them), whose wire delay
+       does not scale with the corner: a leaf of ``u_dn_link_tx`` waits
+       200 ps at SS and 164 ps at FF behind one such net. Those leaves
+       then arrive up to 145 ps after the tiles' earliest flops at FF
+       (418.4 against 273.5 ps), and hold from the tiles misses by
+       117 ps.
+     - serious
+     - None yet. The split leaves need a buffer level below the driver
+       rather than copies beside it, and the levels have to be balanced
+       at SS and FF together.
+     - Run 17 (``scripts/clock_tree.sh`` and the flow's reports).

@@ -71,30 +71,42 @@ tiles and feeds the spine's register tree.
 The insertion delay from the ``clk`` pin to any flop is at most 595 ps at
 every corner, split as below.
 
-.. list-table::
+.. list-table:: Budget, and as built in run 17 (routed and extracted, SS)
    :header-rows: 1
 
    * - Part
      - Insertion budget
      - Skew budget
+     - As built
    * - Trunk to the centre
      - 170 ps
      -
+     - 138 ps
    * - Centre to a tile's clock pin
      - 90 ps
      - 10 ps between tiles
+     - 115 ps, with one balance buffer
    * - Inside the tile
      - 300 ps
      - 40 ps
+     - 174 to 305 ps (the tile's SS view), useful skew included
    * - Centre to a spine flop
      - 340 ps
      - 40 ps
+     - 299 to 463 ps
    * - Between the levels
      -
      - 20 ps
+     - 16 ps between the means (476.5 and 460.5 ps)
    * - Margin
      - 35 ps
      -
+     - none: the latest spine flop is at 601.5 ps
+
+The tile's own spread, useful skew included, is three times its skew
+budget, and the spine's is four times its own, so the flat skew of run 17
+is 178.3 ps at SS against the target of 100 ps. The figures come from
+``scripts/clock_tree.sh`` and the flow's extraction of run 17.
 
 The flops of both levels share one mean arrival, so a tile's clock pin is
 reached earlier than the spine flops by the tile's own insertion delay,
@@ -144,6 +156,105 @@ stage's layer adjustments.
 The trunk is routed on M4 to M7 with the other clock nets, since the
 router has no layer range for single nets, so the router picks the layer
 of each segment.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` times the routed top with the routed tile's
+netlist and SPEF under each of the eight instances.
+Every tile's single-cycle accumulator loop passes, identically in all
+eight (+72.3 ps setup at SS and +36.6 ps hold at FF from the sums back
+into the sums, +42.3 and +25.9 ps for every path into them).
+The stages of the 16-cycle path are below.
+
+.. list-table:: Flat timing of the 16-cycle path, worst slack in ps (run 17, ``scripts/flat_timing.sh``)
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - 1, copy A row
+     - +498.8
+     - −3.3
+     - +533.7
+     - +38.9
+   * - 2, row slices to the tiles
+     - +342.0
+     - +42.0
+     - +517.8
+     - +16.5
+   * - 3, tile input registers
+     - +375.0
+     - +114.1
+     - +593.0
+     - +38.9
+   * - 4, P and Q products
+     - +25.7
+     - +106.0
+     - +420.5
+     - +48.7
+   * - 5, tile output registers
+     - +12.9
+     - +77.9
+     - +419.2
+     - +33.6
+   * - 6, column sums, y, residual word
+     - +62.6
+     - +16.6
+     - +418.9
+     - −32.5
+   * - 7, sum of eight, (64 + m) Z′
+     - +43.4
+     - −3.4
+     - +367.9
+     - −27.4
+   * - 8, W′, y - p, qs, tau
+     - −48.7
+     - +38.1
+     - +349.8
+     - +2.9
+   * - 9, qs W′, rho
+     - +6.5
+     - +30.6
+     - +365.5
+     - +1.7
+   * - 10, z, residual word written
+     - +10.8
+     - +46.4
+     - +385.1
+     - +17.6
+   * - 11, rho z partial products, copy B row
+     - +39.9
+     - +95.5
+     - +430.5
+     - +39.2
+   * - 12, w and rho broadcast registers
+     - +48.3
+     - +2.1
+     - +428.8
+     - −43.8
+   * - 13, tile input registers
+     - +179.7
+     - +158.9
+     - +462.8
+     - +87.4
+   * - 14, A and G products
+     - +12.8
+     - +40.8
+     - +409.6
+     - +15.0
+   * - 15, product registers
+     - +10.0
+     - +42.3
+     - +430.9
+     - +14.8
+   * - 16, accumulate
+     - +42.3
+     - +65.7
+     - +456.6
+     - +25.9
 
 Timing closure
 --------------

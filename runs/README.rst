@@ -235,3 +235,14 @@ The layout pictures of the latest placement of each level are
 levels ``det_tile_routed.png`` (run 15) and ``speke_det_routed.png``
 (run 11). ``det_tile_signoff.txt`` and ``speke_det_signoff.txt`` hold the
 summary lines of the last whole sign-off run of each level.
+   * - `17 <17_top_centre_tree.rst>`_
+     - speke_det
+     - 6
+     - GDS and whole sign-off (OPEN)
+     - −159.3
+     - −522
+     - −121.0
+     - 0
+     - 106
+     - 42,517
+     - 391.8 × 261.9
