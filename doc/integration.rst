@@ -3,12 +3,13 @@ Speke-DET integration notes
 
 Speke-DET is delivered as one hard macro, ``speke_det``, on ASAP7.
 Eight placed copies of the user tile ``det_tile`` and a spine with eight
-SRAMs sit inside it, and the chip sees only the macro's pins, its M9 supply
-straps and its timing models.
+SRAMs sit inside it, and the chip sees only the macro's pins, its M8 and
+M9 supply straps and its timing models.
 These notes give what the chip needs to place, power, clock, constrain and
 test the macro.
-Figures name the run that produced them: run 11 is the latest routed top,
-run 15 the signed-off tile.
+Figures name the run that produced them: run 17 is the latest routed top,
+at the final outline, and run 16 the signed-off tile. The tables of the
+hand-off SDC's reference arrivals and slacks still come from run 11.
 The top is not signed off, and the open items are listed at the end.
 
 Macro
@@ -19,19 +20,18 @@ Macro
 
    * - Item
      - Value
-   * - Outline, as built (run 11)
-     - 397.0 × 265.1 um (397.008 × 265.140 um in the abstract, 1.50:1)
-   * - Outline, final
-     - about 391.8 × 261.6 um, pending the next routed top
+   * - Outline (run 17)
+     - 391.824 × 261.900 um in the abstract (102,619 um², 1.50:1)
    * - Class and orientation
      - ``CLASS BLOCK`` without a ``SYMMETRY`` statement, so placers keep
        it at R0
    * - Signal layers
      - M1 to M7, pins on M6 (west and east) and M7 (north and south)
    * - Supply layers
-     - M8 and M9, supply pins on M9
+     - M8 and M9, supply pins on both
    * - Obstructions
-     - the whole outline on every layer from M1 to M9 (run 11 abstract)
+     - the whole outline on every layer from M1 to M7 (run 17 abstract),
+       none on M8 and M9, which hold only the supply pins
 
 The pin sides follow the chip's data flow.
 Samples and the upstream link enter on the west, channel rows on the north,
@@ -40,8 +40,9 @@ clocks are on the south.
 The ``clk`` pin sits at the south-west corner, where the chip's clock spine
 arrives, so the macro must keep this orientation.
 
-The abstract obstructs the full outline on every metal layer, so the chip
-routes nothing across the macro and reaches each pin from outside its edge.
+The abstract obstructs the full outline on M1 to M7, so the chip routes
+nothing across the macro there and reaches each pin from outside its edge.
+On M8 and M9 the chip may route between the macro's supply straps.
 The macro asks for no halo of its own, because every standard cell inside
 it stays within its core, 1.08 um inside the outline.
 The chip must, however, leave routing room along each edge for the pins on
@@ -55,12 +56,11 @@ It is written by ``scripts/pin_order.py`` from the routed database and
 gives one row per signal pin: direction, edge, offset along the edge in um
 (from the south end of the west and east edges and from the west end of the
 north and south edges, at the pin's centre), layer and interface.
-The committed file comes from run 11 and will be written again from the
-final database with the same command.
+The committed file comes from run 17.
 ``scripts/check_floorplan --pins`` holds every row against a database and
 against the required pin sides to 0.01 um.
 
-.. list-table:: Pins by interface (run 11)
+.. list-table:: Pins by interface (run 11, the same in run 17 apart from the offsets)
    :header-rows: 1
 
    * - Interface
@@ -125,8 +125,9 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are the only supplies.
-Each comes out as 62 vertical M9 straps, 1.6 um wide at a pitch of 6.4 um,
-over the full height of the core (1.07 to 264.07 um in run 11).
+Each comes out as vertical M9 straps and horizontal M8 straps, 1.6 um wide
+at a pitch of 6.4 um, 102 shapes a net in the abstract of run 17 (61 of
+them on M9).
 ``VSS`` straps start at x = 1.88 um and ``VDD`` straps at x = 3.88 um, so
 the two nets alternate 2 um apart.
 The chip's grid connects to these straps from M9.
@@ -136,9 +137,8 @@ M6 straps (0.288 um at 10.8 um), M7 straps (0.544 um at 12.8 um) and a mesh
 of 1.6 um straps at 6.4 um on M8 and M9.
 M6 lands on the tiles' M5 supply pins, and M5 straps over the SRAMs land
 on their M4 pins.
-Run 11 was built with the spine's M5 straps at the tile's pitch of
-5.376 um, and the grid script now places them at 2.688 um after that run's
-drop.
+The spine's M5 straps stand at 2.688 um, half the tile's pitch, since at
+the tile's pitch run 11 dropped 2.05% beside an SRAM.
 
 Static IR drop is limited to 3% of each rail for the whole macro, measured
 from its M9 pins.
@@ -158,12 +158,12 @@ smaller macro.
      - Measured
    * - ``det_tile``
      - 1%
-     - passes at sign-off (run 15)
+     - 0.27% (sign-off, run 16)
    * - ``speke_det``
      - 2%
-     - 2.05% on ``VDD`` at SS, 14.4 mV (sign-off, run 11); ``VSS`` passes
+     - 1.50% on ``VDD``, 10.5 mV (sign-off, run 17)
 
-The sign-off of run 11 reports 137.6 mW for the macro.
+The sign-off of run 17 reports 139.8 mW for the macro at TT.
 It rests on the assumed SRAM powers, so it is an estimate.
 
 Clocks
@@ -195,10 +195,10 @@ The insertion delay is limited to 595 ps and the skew to 100 ps at every
 corner.
 The table gives the clock arrival at the flops measured flat through both
 levels by ``scripts/clock_tree.sh`` on the routed netlists and SPEF of
-run 11, taken midway between the early and late paths of each flop.
+run 17, taken midway between the early and late paths of each flop.
 Skew is the spread between the earliest and the latest flop.
 
-.. list-table:: Clock arrival at the flops (ps, run 11)
+.. list-table:: Clock arrival at the flops (ps, run 17)
    :header-rows: 1
 
    * - Corner
@@ -211,53 +211,53 @@ Skew is the spread between the earliest and the latest flop.
    * - SS
      - ``clk``
      - 22,168
-     - 486.3
-     - 536.3
-     - 630.3
-     - 144.1
+     - 423.1
+     - 463.8
+     - 601.5
+     - 178.3
    * - TT
      - ``clk``
      - 22,168
-     - 370.3
-     - 410.1
-     - 485.7
-     - 115.3
+     - 328.6
+     - 360.1
+     - 485.2
+     - 156.6
    * - FF
      - ``clk``
      - 22,168
-     - 303.9
-     - 337.3
-     - 409.7
-     - 105.8
+     - 273.5
+     - 300.2
+     - 418.4
+     - 144.9
    * - SS
      - ``hclk``
      - 210
-     - 194.7
-     - 202.1
-     - 225.1
-     - 30.4
+     - 174.1
+     - 180.5
+     - 198.2
+     - 24.1
    * - TT
      - ``hclk``
      - 210
-     - 141.2
-     - 147.4
-     - 169.0
-     - 27.8
+     - 131.1
+     - 136.9
+     - 152.5
+     - 21.4
    * - FF
      - ``hclk``
      - 210
-     - 110.8
-     - 116.3
-     - 137.2
-     - 26.4
+     - 107.1
+     - 112.7
+     - 127.5
+     - 20.4
 
-So at SS the ``clk`` insertion misses its limit by 35 ps, on the tiles'
-fuse results, and the ``clk`` skew misses at every corner.
+So at SS the ``clk`` insertion misses its limit by 6.5 ps, on spine flops
+of the downstream link, and the ``clk`` skew misses at every corner.
 ``hclk`` meets both.
 The timing models carry the tree as the minimum and maximum clock tree
 paths of each clock pin.
-For ``clk`` these are 277.1 and 600.6 ps at SS, 353.8 and 479.6 ps at TT,
-and 296.0 and 412.0 ps at FF (run 11 views).
+For ``clk`` these are 222.3 and 601.5 ps at SS, 181.9 and 490.0 ps at TT,
+and 160.3 and 428.1 ps at FF (run 17 views).
 The chip should balance its own flops to the mean arrival above, since the
 port budgets count from it.
 
@@ -528,7 +528,8 @@ They need the sign-off helpers and are not meant for the chip.
 ``scripts/handoff_readback.sh`` reads the kit's LEFs, the abstract and the
 three models back in a fresh OpenROAD session and checks the macro, its
 pins, supplies, obstructions and clock pins.
-It passes on the views of run 11.
+It passes on the views of run 17. It fails on those of run 11, whose
+supply pins lie on M9 alone and whose abstract obstructs M8 and M9 too.
 
 Estimates
 ---------
@@ -545,30 +546,28 @@ Open items
 ----------
 
 The macro is not signed off.
-The items below are open at run 11, and each stands with its figure in
+The items below are open at run 17, and each stands with its figure in
 the sign-off's list of pending items unless noted otherwise.
 
-* Setup misses by 174.9 ps at SS (104 endpoints) in the residual unit, and
-  output setup by 38.3 ps on ``dn_tx_active``.
-* Hold misses by 88.2 ps at FF (1,372 endpoints) on paths between the
-  spine and the tiles.
-* Data slew reaches 0.622 ns at SS on 99 pins and 32.4 fF on one net, on
-  the same long net in the residual unit.
-* Clock slew reaches 245 ps at TT on 263 spine flops, and the ``clk`` port
-  registers lie up to 80.8 ps from the mean arrival against 45 ps.
-* ``clk`` insertion is 630.3 ps at SS against 595 ps, and its skew 144.1,
-  115.3 and 105.8 ps at SS, TT and FF against 100 ps.
-* The top's static drop on ``VDD`` is 2.05% against its 2%.
-* One metal spacing marker is left on M4 at the pins of ``u_smp_0``.
-* The final outline (about 391.8 × 261.6 um) is pending the next routed
-  top.
-* Hold in ``shift`` misses by 1.2 ps at SS on ``dn_active`` and
-  ``dn_credit`` with the hand-off SDC (not in the pending list).
+* Setup misses by 159.3 ps at SS on 9 endpoints, worst on the input
+  ``chn_data[50]``.
+* Hold misses by 121.0 ps at FF on 801 endpoints, worst from the tiles
+  into the downstream link's message registers.
+* Data slew reaches 0.521 ns at SS on 79 pins.
+* Clock slew reaches 367 ps at TT on 454 spine flops, and the ``clk`` port
+  registers lie up to 100.3 ps from the mean arrival against 45 ps.
+* ``clk`` insertion is 601.5 ps at SS against 595 ps, and its skew 178.3,
+  156.6 and 144.9 ps at SS, TT and FF against 100 ps.
+* 106 routing markers, 53 of them shorts, lie where the spine's supply
+  straps end below the north tiles' pins.
+* Hold in ``shift`` missed by 1.2 ps at SS on ``dn_active`` and
+  ``dn_credit`` with the hand-off SDC of run 11 (not in the pending list).
 * The hand-off SDC carries the SS arrivals only. Hold at FF needs the FF
   arrivals, which the same generator writes with ``CORNER=ff``, but the
   hand-off does not yet include them.
-* The minimum clock tree path of ``clk`` in the SS model (277.1 ps) lies
-  below the TT one (353.8 ps), and the cause has not been found.
+* The minimum clock tree path of ``clk`` in run 11's SS model (277.1 ps)
+  lay below the TT one (353.8 ps), and the cause was not found. In run 17
+  the order is as expected (222.3 ps at SS, 181.9 ps at TT).
 * The timing models list ``VDD`` and ``VSS`` as plain inputs.
 * ``scan_en`` is a constant in both modes, so the switch from shift to
   capture is not timed.

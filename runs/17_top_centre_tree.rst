@@ -153,10 +153,14 @@ about 25 minutes) against run 11:
      - 100.3 ps
    * - IR drop
      - 2.05%
-     - passes
+     - 1.50% (10.5 mV)
    * - Routing
      - 1 marker at the sample banks
-     - 106 markers at the north tiles' pins, 53 of them shorts
+     - 106 markers at the north tiles' pins, 53 of them shorts, and 10
+       DRC markers (M5.AUX.3) there
+   * - Power at TT
+     - 137.6 mW
+     - 139.8 mW
    * - Flat insertion at SS (``scripts/clock_tree.sh``)
      - 630.3 ps (tiles)
      - 601.5 ps (spine), tiles 561.1 ps
@@ -174,7 +178,8 @@ Flat timing (``scripts/flat_timing.sh``) reads -149.1 ps of setup and
 -127.5 ps of hold at FF, and the eight accumulator loops pass (+42.3 ps
 setup, +25.9 ps hold at FF).
 The outline goal, IR drop, placement, macros, LVS apart from the short,
-and the other checks pass.
+and the other checks pass. The run's verdict also failed ``ir`` on a
+pending row left from run 11, which is now removed.
 
 What this run decided: the extraction read back makes the flow's numbers
 sign-off's, the outline holds, the grid meets the IR limit, and the tiles'
