@@ -229,10 +229,11 @@ Rows R14 to R18 come from a second reading of the plan.
        below the north tiles' pin edge, and the router leaves 106 spacing
        and short markers between them and the wires to the tile pins.
      - serious
-     - Not yet in the flow: a halo of 1.08 um on the tiles' macro grid
-       ends the straps 2.3 um below the edge (tried on the floorplan of
-       run 17 alone).
-     - Run 17 (routing reports and sign-off).
+     - A halo of 1.08 um on the tiles' macro grid ends the straps 2.3 um
+       below the edge, with both nets still connected (tried on the
+       floorplan of run 17 alone). In the flow since run 17, not yet
+       routed.
+     - Run 17 (routing reports and sign-off); the next routed top.
    * - R26
      - The spine's gated trees have level-one nets up to 80 × 86 um wide
        (the copies of split leaf drivers hang on them), whose wire delay

@@ -48,7 +48,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: M6 straps land on the tiles' M5 pins
-define_pdn_grid -name tiles -macro -instances $tiles -halo {0 0 0 0}
+# Without a halo the spine's VSS straps ended 0.1 um below the north
+# tiles' pins, and the router left 106 markers and 53 shorts there (run
+# 17). A halo of four rows on the pin edges ends them 2.3 um short.
+define_pdn_grid -name tiles -macro -instances $tiles -halo {0 1.08 0 1.08}
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 # SRAMs: M5 straps cross their M4 supply stripes
