@@ -19,10 +19,10 @@ proc open_clocked_stage {checkpoint {corners {ss ff}}} {
 }
 
 # Extraction, written and read back
-# extract_parasitics left some nets at their earlier estimate in the
-# timer (on the top of run 11 a 38.6 fF net kept 9.8 fF, 240 ps of setup),
-# while the SPEF that it writes holds them all. The flow times what
-# sign-off reads.
+# extract_parasitics annotates nothing into the timer in this build, so
+# every net kept its earlier estimate (on the top of run 11 a 38.6 fF net
+# kept 9.8 fF, 240 ps of setup), while the SPEF that it writes holds the
+# whole extraction. The flow times what sign-off reads.
 proc extract_stage {name} {
   global level_dir platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
