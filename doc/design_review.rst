@@ -235,15 +235,17 @@ Rows R14 to R18 come from a second reading of the plan.
        routed.
      - Run 17 (routing reports and sign-off); the next routed top.
    * - R26
-     - The spine's gated trees have level-one nets up to 80 × 86 um wide
-       (the copies of split leaf drivers hang on them), whose wire delay
-       does not scale with the corner: a leaf of ``u_dn_link_tx`` waits
-       200 ps at SS and 164 ps at FF behind one such net. Those leaves
+     - The spine's gated trees have level-one nets up to 80 × 86 um wide,
+       one SLVT BUFx12 at the spine's centre line driving the leaves'
+       delay chains at its top and bottom rows (0.42 ns of slew at their
+       inputs at TT), whose wire delay does not scale with the corner: a
+       leaf of ``u_dn_link_tx`` waits 200 ps at SS and 164 ps at FF
+       behind one such net. Those leaves
        then arrive up to 145 ps after the tiles' earliest flops at FF
        (418.4 against 273.5 ps), and hold from the tiles misses by
        117 ps.
      - serious
-     - None yet. The split leaves need a buffer level below the driver
-       rather than copies beside it, and the levels have to be balanced
-       at SS and FF together.
+     - None yet. Long branches need repeaters (a buffer distance in the
+       tree builder, or a wire-length bound on clock nets), and the levels
+       have to be balanced at SS and FF together.
      - Run 17 (``scripts/clock_tree.sh`` and the flow's reports).

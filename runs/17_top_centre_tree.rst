@@ -104,9 +104,11 @@ behind, and the swap stage read -170.2 ps before its 913 swaps.
 The ECO's hold repair stopped after 6 buffers, so the change of R22 could
 not be judged on hold. The hold misses come from the tree itself (R26):
 a leaf of ``u_dn_link_tx`` waits behind a level-one net of its gated tree
-that spans 79 × 86 um, on which the copies of split leaf drivers hang.
-That wire takes 200 ps at SS and 164 ps at FF, so these leaves scale
-badly with the corner:
+that spans 79 × 86 um, from one SLVT BUFx12 on the spine's centre line to
+eight leaf delay chains at the spine's top and bottom rows, beside the
+tile pins whose outputs these registers take (0.42 ns of slew at the
+chains' inputs at TT). That wire takes 200 ps at SS and 164 ps at FF, so
+these leaves scale badly with the corner:
 
 .. code-block:: text
 
@@ -183,8 +185,9 @@ pending row left from run 11, which is now removed.
 
 What this run decided: the extraction read back makes the flow's numbers
 sign-off's, the outline holds, the grid meets the IR limit, and the tiles'
-flops now meet the insertion cap. The clock tree grown from the centre
-with driver copies is worse than run 11's on slew, skew and hold, so the
-next attempt on the clock class keeps the centre root and the SLVT tree,
-replaces the driver copies by a buffer level below each long leaf's
-driver, and balances the levels at SS and FF together.
+flops now meet the insertion cap. The clock tree of this run is worse
+than run 11's on slew, skew and hold, and its long unbuffered branches
+are the cause that was read, so the next attempt on the clock class keeps
+the centre root and the SLVT tree, gives long clock branches repeaters,
+and balances the levels at SS and FF together. Whether the driver copies
+of the split leaves add to it was not checked.
