@@ -180,8 +180,11 @@ Flat timing (``scripts/flat_timing.sh``) reads -149.1 ps of setup and
 -127.5 ps of hold at FF, and the eight accumulator loops pass (+42.3 ps
 setup, +25.9 ps hold at FF).
 The outline goal, IR drop, placement, macros, LVS apart from the short,
-and the other checks pass. The run's verdict also failed ``ir`` on a
-pending row left from run 11, which is now removed.
+and the other checks pass. The first run's verdict also failed ``ir`` on
+a pending row left from run 11. With that row removed and rows for DRC,
+LVS and routing added, the run was made again and ends ``SIGNOFF OPEN
+speke_det (not signed off): 23 passed; open: routing, drc, lvs, slack,
+clocks, electrical, record``, with the same figures.
 
 What this run decided: the extraction read back makes the flow's numbers
 sign-off's, the outline holds, the grid meets the IR limit, and the tiles'
