@@ -120,7 +120,7 @@ $(B)/3_place.odb: $(B)/stamps/3_place | $(B)/3_1_place_gp.odb
 	@rm -f $(B)/3_place_full.png
 
 # Clock tree, then repair on it
-CTS_SCRIPTS := flow/cts.tcl flow/scan_restitch.tcl $(if $(filter det_tile,$(LEVEL)),,flow/cts_trunk.tcl)
+CTS_SCRIPTS := flow/cts.tcl flow/scan_restitch.tcl $(if $(filter det_tile,$(LEVEL)),,flow/cts_gates.tcl flow/cts_trunk.tcl)
 
 # The top's trunk is balanced to the clock tree paths of the tile's SS view
 $(B)/stamps/4_1_cts: $(B)/stamps/3_place FORCE

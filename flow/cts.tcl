@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+if {[llength $tiles]} {
+  source $::env(FLOW_DIR)/cts_gates.tcl
+}
+
 # Spine tree from the die centre
 # Rooted at the clk pin in the southwest corner, the spine's register tree
 # averaged 531 ps at SS (run 11), and the tiles, delayed to match, reached
@@ -70,7 +74,13 @@ if {[llength $tiles]} {
 repair_clock_inverters
 set tree_vt [expr {[llength $tiles] ? "SL" : "L"}]
 set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $tree_vt}]
-clock_tree_synthesis \
+# At the top only the root nets get a tree: each clock gate drives its
+# group of registers straight (flow/cts_gates.tcl)
+set root_nets {}
+if {[llength $tiles]} {
+  set root_nets [list -clk_nets [lmap port {clk hclk} {[[$block findBTerm $port] getNet] getName}]]
+}
+clock_tree_synthesis {*}$root_nets \
   -root_buf BUFx12_ASAP7_75t_$tree_vt \
   -buf_list $buffers \
   -sink_clustering_enable \

@@ -35,10 +35,15 @@ proc next_scan_flop {net depth} {
 
 # The sink through which a flop's output reaches a port, traced back from
 # the port through buffers, and the flop's output net; the port itself
-# stands for the sink where no buffer lies between
+# stands for the sink where no buffer lies between. The sink climbs
+# through a buffer only while the buffer's output serves the path alone: a
+# buffer that also drives logic stays on the old flop (moving it took the
+# logic with it, and 18 registers' next states changed in a trial on the
+# top).
 proc port_exit {bterm} {
   set net [$bterm getNet]
   set exit $bterm
+  set shared 0
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -48,8 +53,20 @@ proc port_exit {bterm} {
     if {![is_buffer $inst]} {
       return [list $exit $net]
     }
-    set exit [$inst findITerm A]
-    set net [$exit getNet]
+    if {!$shared} {
+      set sinks [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
+        }
+      }
+      if {$sinks > 1} {
+        set shared 1
+      } else {
+        set exit [$inst findITerm A]
+      }
+    }
+    set net [[$inst findITerm A] getNet]
   }
   return {}
 }
