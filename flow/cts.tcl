@@ -74,18 +74,24 @@ if {[llength $tiles]} {
 repair_clock_inverters
 set tree_vt [expr {[llength $tiles] ? "SL" : "L"}]
 set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $tree_vt}]
-# At the top only the root nets get a tree: each clock gate drives its
-# group of registers straight (flow/cts_gates.tcl)
+# At the top only the root nets get a tree, since each clock gate drives
+# its group of registers straight (flow/cts_gates.tcl). Its leaves also
+# carry the gates' clock pins, and at 20 sinks and 40 um one reached 101
+# ps of slew at TT on placement estimates.
 set root_nets {}
+set cluster_size 20
+set cluster_diameter 40
 if {[llength $tiles]} {
+  set cluster_size 16
+  set cluster_diameter 30
   set root_nets [list -clk_nets [lmap port {clk hclk} {[[$block findBTerm $port] getNet] getName}]]
 }
 clock_tree_synthesis {*}$root_nets \
   -root_buf BUFx12_ASAP7_75t_$tree_vt \
   -buf_list $buffers \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
   -balance_levels \
   -apply_ndr none \
   -repair_clock_nets

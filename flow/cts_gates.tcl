@@ -20,7 +20,9 @@
 # -clk_nets names the root nets only): on a tree of their own, each group
 # of 16 waited behind two levels of buffers, and its gate was clocked 190
 # ps before its registers (346 ps at SS on placement estimates). Every
-# gate of this level is an SLVT ICGx3, which drives its group straight.
+# gate of this level is an SLVT ICGx5 at its group's centre, which drives
+# the group straight: an ICGx3 left 74 ps of slew at TT on placement
+# estimates, against 60 allowed.
 
 set clone_max_sinks 20
 set clone_max_span [expr {24 * $dbu}]
@@ -40,7 +42,7 @@ proc clone_groups {members} {
   return [concat [clone_groups [lrange $sorted 0 [expr {$half - 1}]]] [clone_groups [lrange $sorted $half end]]]
 }
 
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
 set gate_count 0
 set clone_count 0
 foreach gate [$block getInsts] {
@@ -66,6 +68,10 @@ foreach gate [$block getInsts] {
   }
   set groups [clone_groups $members]
   if {[llength $groups] < 2} {
+    set group [lindex $groups 0]
+    $gate setLocation \
+      [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
     continue
   }
 
