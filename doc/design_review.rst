@@ -201,8 +201,12 @@ Rows R14 to R18 come from a second reading of the plan.
        and run 18 stopped before the ECO's routes. In run 19 the ECO's
        hold repair stopped at -25.3 ps (RSZ-0064) and the swap stage read
        -121.8 ps at FF after its route, so the second route still moves
-       hold by about 100 ps.
-     - Runs 11, 17, 18 and 19 (the flow's own reports).
+       hold by about 100 ps. With the gates cloned at their registers
+       (run 20) the ECO met hold with 35 buffers and its second route
+       left -36.2 ps at FF, so it still moves hold, by about 45 ps. A last
+       ECO stage (``flow/eco_last.tcl``) now repairs on the routed wires
+       and routes only the nets that it touches.
+     - Runs 11, 17, 18, 19 and 20 (the flow's own reports and sign-off).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
        where sign-off and the project's flat timing on the flow's own SPEF
@@ -229,8 +233,10 @@ Rows R14 to R18 come from a second reading of the plan.
      - The register tree grows from the die centre in SLVT, which reaches
        the tile pins earlier: in run 17 the tiles' latest flop came at
        561.1 ps at SS with the useful skew unchanged. The spine's latest
-       leaf (601.5 ps) is now over the cap instead (R26).
-     - Run 15 (tile sign-off), runs 11 and 17 (``scripts/clock_tree.sh``).
+       leaf (601.5 ps) is now over the cap instead (R26). With the gates
+       cloned (run 20) the latest flop of both levels is a tile's fuse
+       result at 560.6 ps at SS, and the insertion passes.
+     - Run 15 (tile sign-off), runs 11, 17 and 20 (``scripts/clock_tree.sh``).
    * - R25
      - With the top's M5 straps at half pitch, the VSS straps end 0.1 um
        below the north tiles' pin edge, and the router leaves 106 spacing
@@ -262,10 +268,16 @@ Rows R14 to R18 come from a second reading of the plan.
        and the ECO's extraction read -244.8 ps of hold at FF (run 17:
        -103.8 ps), with 239.9 ps of wire delay at SS on
        ``clknet_1_0_0_u_dn_link_tx.message_clk``. That change is out of
-       the flow. Next: repeaters on long clock branches, and the spine's
-       gated trees kept from crossing the SRAM columns.
+       the flow. A clock-stage trial with repeaters every 35 um on long
+       branches pushed the placed insertion to about 601 ps and was
+       dropped. Mended in run 20 at the cause: every gate is cloned at
+       its registers, in groups of at most 20 and 24 um, so no gated
+       tree is left to cross a column. At sign-off the clock slew at TT
+       fell from 291 ps on 583 flops to 152 ps on 3 flops, which the last
+       ECO gives buffers of their own, and the port skew passes.
      - Runs 17 and 18 (``scripts/clock_tree.sh``, the flow's reports and
-       the clock nets' wire delay on the ECO's extraction).
+       the clock nets' wire delay on the ECO's extraction); run 20
+       (sign-off and ``scripts/clock_tree.sh``).
    * - R27
      - Most hold buffers sit on scan links. At the top's clock stage
        4,149 of 6,353 hold buffers drive scan-in pins, and in the routed
@@ -276,10 +288,18 @@ Rows R14 to R18 come from a second reading of the plan.
        tree is built, and of the links traced 2,321 of 3,034 at the top and
        1,395 of 1,734 in the tile join flops on different leaves.
      - serious
-     - Not mended. Next: the chains ordered by leaf once the tree is
-       built, so that a chain changes leaf once per leaf it visits.
+     - Mended in 6a39568 and 7b668e2. Once the tree is built, each chain
+       visits its leaves one after the other (``flow/scan_restitch.tcl``).
+       Links between leaves fell from 1,597 to 445 in the tile and from
+       3,600 to 872 at the top (run 20). The first version moved a port
+       buffer that also drove logic, and sign-off's equiv check found 18
+       changed registers at the top. The restitch now leaves such buffers
+       on their flop. The top's clock stage needed 2,637 hold buffers
+       (run 19: 7,364), and the tile signs off with the chains in leaf
+       order.
      - Run 18 (clock stage) and run 16 (routed tile), traced by odb on
-       the databases; cell breakdown in ``scripts/cell_breakdown.sh``.
+       the databases; cell breakdown in ``scripts/cell_breakdown.sh``;
+       run 20 (both levels, equiv in sign-off).
    * - R28
      - The flat skew of both levels cannot meet 100 ps while the tile
        keeps its useful skew. In the routed tile (run 16) the tree spreads
@@ -292,6 +312,8 @@ Rows R14 to R18 come from a second reading of the plan.
        skew (run 07 missed by 37.1 ps before the fuse results waited behind buffers), so meeting the
        target means a faster fuse path in the RTL under the freeze rule,
        or a reading of the skew target that leaves deliberate offsets out,
-       which the requirements do not give.
+       which the requirements do not give. In run 20 the spine's flops
+       span 69.8 ps at SS, and the flat skew (126.0 ps at SS) is the
+       tile's own spread. It passes at TT (92.6 ps) and FF (72.5 ps).
      - Run 16 (clock arrivals in the routed tile at SS);
-       ``scripts/clock_tree.sh`` at the top.
+       ``scripts/clock_tree.sh`` at the top (runs 19 and 20).

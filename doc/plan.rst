@@ -71,7 +71,7 @@ tiles and feeds the spine's register tree.
 The insertion delay from the ``clk`` pin to any flop is at most 595 ps at
 every corner, split as below.
 
-.. list-table:: Budget, and as built in run 17 (routed and extracted, SS)
+.. list-table:: Budget, and as built in run 20 (routed and extracted, SS)
    :header-rows: 1
 
    * - Part
@@ -81,35 +81,36 @@ every corner, split as below.
    * - Trunk to the centre
      - 170 ps
      -
-     - 138 ps
+     - 152.7 ps
    * - Centre to a tile's clock pin
      - 90 ps
      - 10 ps between tiles
-     - 115 ps, with one balance buffer
+     - 109.5 to 115.9 ps (pins at 262.2 to 268.6 ps)
    * - Inside the tile
      - 300 ps
      - 40 ps
-     - 174 to 305 ps (the tile's SS view), useful skew included
+     - 173.1 to 302.2 ps (the tile's SS view), useful skew included
    * - Centre to a spine flop
      - 340 ps
      - 40 ps
-     - 299 to 463 ps
+     - 283.2 to 353.0 ps (flops at 435.9 to 505.7 ps)
    * - Between the levels
      -
      - 20 ps
-     - 16 ps between the means (476.5 and 460.5 ps)
+     - 0.7 ps between the means (467.0 and 467.7 ps)
    * - Margin
      - 35 ps
      -
-     - none: the latest spine flop is at 601.5 ps
+     - 34.4 ps: the latest flop, a tile's fuse result, is at 560.6 ps
 
-The tile's own spread, useful skew included, is three times its skew
-budget, and the spine's is four times its own, so the flat skew of run 17
-is 178.3 ps at SS against the target of 100 ps. The figures come from
-``scripts/clock_tree.sh`` and the flow's extraction of run 17. The
-release build (run 19), whose clock stage is run 17's, reads 670.4 ps of
-insertion and 231.3 ps of skew at SS; the table was not measured again
-for it.
+The trunk and tile pin arrivals are the late arrivals of the routed top
+with its SPEF. The flop figures come from ``scripts/clock_tree.sh``,
+which takes each flop midway between its early and late paths. The
+spine's own spread (69.8 ps) is now within twice its skew budget, but the
+tile's useful skew keeps the flat skew at 126.0 ps at SS against the
+target of 100 ps (R28). It is 92.6 ps at TT and 72.5 ps at FF. In run 17,
+before the gates were cloned, the spine's flops spanned 299 to 463 ps
+from the centre, and the latest was at 601.5 ps.
 
 The flops of both levels share one mean arrival, so a tile's clock pin is
 reached earlier than the spine flops by the tile's own insertion delay,
@@ -122,9 +123,17 @@ First the SRAM and tile clock pins are taken off the net, because the
 tree builder would otherwise put them on a macro tree of its own and
 delay every register to match the tiles' insertion, which put the spine
 flops at 1.2 to 1.5 ns in a first trial.
-Then the tree builder makes the register tree, gated branches included,
-with the ``clk`` pin moved for the while to the die centre, so the tree
-grows from there.
+Every clock gate is then cloned at its registers. A gate's registers
+are cut into groups of at most 20, at most 24 um across, and each group
+gets a copy of the gate (an SLVT ICGx5) at its centre, on the same clock,
+enable and test enable. In run 19 the gates had stayed by their enable
+logic and drove trees up to 250 um wide across the SRAM columns, and a
+gate at the head of such a tree was clocked 226 ps before the registers'
+mean.
+Then the tree builder makes the register tree for ``clk`` and ``hclk``
+alone, in leaves of at most 16 sinks and 30 um, so every gate drives its
+group directly. The ``clk`` pin is moved for the while to the die centre,
+so the tree grows from there.
 Built from the corner pin in runs 08 to 11, the tree averaged 531 ps at SS
 and the tiles, delayed to match, reached 630 ps.
 The top's tree is in SLVT, which took its leaves from about 565 to 505 ps
@@ -142,10 +151,10 @@ every later route.
 The trunk is in SLVT because an LVT BUFx12 every 70 um takes 1.1 ps/um at
 SS, which alone would spend the 595 ps cap over the trunk's 520 um.
 
-The tree builder hangs the few flops of a gated branch on one buffer
-however far apart they lie, and such leaves reached 245 ps of clock slew
-at TT in run 11.
-Every leaf wider than 30 um is therefore split into groups at most 24 um
+Before the gates were cloned, the tree builder hung the few flops of a
+gated branch on one buffer however far apart they lay, and such leaves
+reached 245 ps of clock slew at TT in run 11.
+Every leaf wider than 30 um is still split into groups at most 24 um
 across, each but the nearest with a copy of the driver at its centre.
 Each leaf net of the spine whose flops arrive more than about 30 ps
 before the latest tenth then waits behind buffers at its driver, since

@@ -257,10 +257,22 @@ estimate.
      - 42,260
      - 391.8 × 261.9
 
+   * - `20 <20_gate_clones.rst>`_
+     - speke_det
+     - 6
+     - GDS and whole sign-off (OPEN), before the last ECO
+     - −8.2
+     - −18
+     - −33.9
+     - 0
+     - 0
+     - 35,167
+     - 391.8 × 261.9
+
 The layout pictures of the latest placement of each level are
-``det_tile_place.png`` and ``speke_det_place.png``, and of the routed
-levels ``det_tile_routed.png`` and ``speke_det_routed.png``, all from the
-release build (run 19). ``det_tile_signoff.txt`` and
+``det_tile_place.png`` and ``speke_det_place.png`` (run 19, whose
+placement run 20 keeps), and of the routed levels ``det_tile_routed.png``
+and ``speke_det_routed.png`` (run 20). ``det_tile_signoff.txt`` and
 ``speke_det_signoff.txt`` hold the summary lines of the last whole
 sign-off run of each level, and ``speke_det_flat_timing.txt`` an excerpt
 of the flat timing of run 19.
