@@ -163,21 +163,11 @@ $(B)/5_4_swap.odb: $(B)/stamps/5_4_swap | $(B)/5_3_eco.odb
 	$(call run,$(OPENROAD) flow/eco_swap.tcl,5_4_swap)
 	$(call run,$(OPENROAD) flow/eco_swap_apply.tcl,5_4_swap_apply)
 
-# Last repair on the routed wires, with only the touched nets routed again.
-# The tile signs off after its swaps, so the stage runs at the top only.
-$(B)/stamps/5_5_eco_last: $(B)/stamps/5_4_swap FORCE
-	@$(STAMP) $@ $< flow/eco_last.tcl $(CLOCKED)
-
-$(B)/5_5_eco_last.odb: $(B)/stamps/5_5_eco_last | $(B)/5_4_swap.odb
-	$(call run,$(OPENROAD) flow/eco_last.tcl,5_5_eco_last)
-
-ROUTED := $(if $(filter det_tile,$(LEVEL)),5_4_swap,5_5_eco_last)
-
 # Fill, netlist, parasitics and GDS
-$(B)/stamps/6_final: $(B)/stamps/$(ROUTED) FORCE
+$(B)/stamps/6_final: $(B)/stamps/5_4_swap FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(CLOCKED)
 
-$(B)/6_final.odb: $(B)/stamps/6_final | $(B)/$(ROUTED).odb
+$(B)/6_final.odb: $(B)/stamps/6_final | $(B)/5_4_swap.odb
 	$(call run,$(OPENROAD) flow/finish.tcl,6_final)
 
 ifeq ($(LEVEL),det_tile)

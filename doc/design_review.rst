@@ -204,8 +204,9 @@ Rows R14 to R18 come from a second reading of the plan.
        hold by about 100 ps. With the gates cloned at their registers
        (run 20) the ECO met hold with 35 buffers and its second route
        left -36.2 ps at FF, so it still moves hold, by about 45 ps. A last
-       ECO stage (``flow/eco_last.tcl``) now repairs on the routed wires
-       and routes only the nets that it touches.
+       ECO that repaired on the routed wires and routed only the touched
+       nets again stopped in ``detailed_route`` on broken connectivity of
+       other nets, and is not in the flow. Still open.
      - Runs 11, 17, 18, 19 and 20 (the flow's own reports and sign-off).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
@@ -273,8 +274,9 @@ Rows R14 to R18 come from a second reading of the plan.
        dropped. Mended in run 20 at the cause: every gate is cloned at
        its registers, in groups of at most 20 and 24 um, so no gated
        tree is left to cross a column. At sign-off the clock slew at TT
-       fell from 291 ps on 583 flops to 152 ps on 3 flops, which the last
-       ECO gives buffers of their own, and the port skew passes.
+       fell from 291 ps on 583 flops to 152 ps on 3 flops, flops that the
+       legaliser left far from their leaf driver, and the port skew
+       passes.
      - Runs 17 and 18 (``scripts/clock_tree.sh``, the flow's reports and
        the clock nets' wire delay on the ECO's extraction); run 20
        (sign-off and ``scripts/clock_tree.sh``).

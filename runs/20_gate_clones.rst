@@ -1,5 +1,5 @@
-Run 20: clock gates cloned at their registers, and a last ECO on the routed top
-===============================================================================
+Run 20: clock gates cloned at their registers
+=============================================
 
 The top was built again from its clock stage (flow as of 8257660, 8
 threads) on the placement of run 19, with the tile of run 20 below it.
@@ -149,7 +149,8 @@ stage, with the pending rows of run 19:
      - 0.455 ns on 52 pins, 25.2 fF on one pin (limit 23.04)
    * - Clock slew at TT
      - 291 ps on 583 flops
-     - 152 ps on 3 flops (``u_chn_b1.read_pending``)
+     - 152 ps on 3 flops (``u_chn_b1.read_pending``, far from its leaf
+       driver)
    * - Port skew on ``clk``
      - 152.6 ps
      - passes
@@ -176,17 +177,17 @@ path, and all eight accumulator loops. It misses hold at FF in stage 6
 (-7.5 ps) and stage 12 (-17.9 ps), and on all paths the same setup and
 hold as sign-off (-8.5 ps setup at SS, -36.2 ps hold at FF).
 
-The last ECO
-------------
+A last ECO, tried and dropped
+-----------------------------
 
 The misses that remain after the ECO's second route are local: a few
 hundred hold endpoints, slew on nets that the route lengthened, three
 flops that the legaliser left far from their leaf driver, and one clock
-gate enable. ``flow/eco_last.tcl`` is a new stage of the top after the
-swaps. It extracts the routed top and repairs on the SPEF, and it routes
-only the nets that the repair touched again (``global_route
+gate enable. A further stage after the swaps (``flow/eco_last.tcl`` in
+46d6de2) extracted the routed top, repaired on the SPEF and routed again
+only the nets that the repair had touched (``global_route
 -start_incremental`` and ``-end_incremental``, then ``detailed_route`` on
-the routed top). Its steps are these:
+the routed top). Its steps were these:
 
 * each flop whose clock slew is over 65 ps at SS gets a buffer of its own
   beside it;
@@ -202,6 +203,15 @@ buffer and read +11.5 ps of setup at SS after its setup repair, and met
 hold at +5.1 ps with 262 hold buffers. It changed 293 cells and routed
 561 nets again. Its detailed route had not finished when this record was
 written.
+
+The route did not finish. After 35 minutes in its first pass
+``detailed_route`` stopped on ``checkConnectivity break`` for dozens of
+nets (``_06489_``, ``smp_data[12]`` and others) with ``Objs not visited``
+on existing segments, so the stage was taken out of the flow again, and
+the build of this record is the one through the swap stage. A hold repair
+alone in the same stage (34 hold buffers, 478 nets) was stopped in its
+first routing pass when the wider repair above was started, so it was not
+judged either.
 
 Cells
 -----

@@ -260,7 +260,7 @@ estimate.
    * - `20 <20_gate_clones.rst>`_
      - speke_det
      - 6
-     - GDS and whole sign-off (OPEN), before the last ECO
+     - GDS and whole sign-off (OPEN)
      - −8.2
      - −18
      - −33.9
