@@ -175,11 +175,11 @@ Flat timing
 ``scripts/flat_timing.sh`` times the routed top with the routed tile's
 netlist and SPEF under each of the eight instances.
 Every tile's single-cycle accumulator loop passes, identically in all
-eight (+72.3 ps setup at SS and +36.6 ps hold at FF from the sums back
-into the sums, +42.3 and +25.9 ps for every path into them).
+eight (+81.4 ps setup at SS and +36.3 ps hold at FF from the sums back
+into the sums, +42.7 and +24.0 ps for every path into them, run 20).
 The stages of the 16-cycle path are below.
 
-.. list-table:: Flat timing of the 16-cycle path, worst slack in ps (run 19, ``scripts/flat_timing.sh``)
+.. list-table:: Flat timing of the 16-cycle path, worst slack in ps (run 20, ``scripts/flat_timing.sh``)
    :header-rows: 1
 
    * - Stage
@@ -188,85 +188,85 @@ The stages of the 16-cycle path are below.
      - Setup FF
      - Hold FF
    * - 1, copy A row
-     - +376.6
-     - +101.9
-     - +434.5
-     - +130.6
+     - +526.6
+     - +105.5
+     - +563.5
+     - +131.7
    * - 2, row slices to the tiles
-     - +465.6
-     - +8.9
-     - +662.0
-     - −32.3
+     - +422.0
+     - +37.8
+     - +635.8
+     - +8.3
    * - 3, tile input registers
-     - +366.9
-     - +147.9
-     - +570.1
-     - +76.0
+     - +396.2
+     - +110.4
+     - +612.1
+     - +41.5
    * - 4, P and Q products
-     - +25.6
-     - +105.9
-     - +420.5
-     - +48.7
+     - +24.7
+     - +107.9
+     - +421.2
+     - +49.7
    * - 5, tile output registers
-     - +12.9
-     - +77.9
-     - +419.2
-     - +33.6
+     - +28.6
+     - +75.0
+     - +428.8
+     - +32.5
    * - 6, column sums, y, residual word
-     - +74.8
-     - −14.8
-     - +438.7
-     - −40.4
+     - +13.1
+     - +29.4
+     - +371.6
+     - −7.5
    * - 7, sum of eight, (64 + m) Z′
-     - +32.1
-     - −2.8
-     - +414.8
-     - −41.4
+     - +39.2
+     - +64.5
+     - +432.8
+     - +27.0
    * - 8, W′, y - p, qs, tau
-     - −53.2
-     - +9.6
-     - +359.9
-     - −24.1
+     - +38.1
+     - +63.7
+     - +426.5
+     - +25.0
    * - 9, qs W′, rho
-     - −70.1
-     - +20.5
-     - +314.7
-     - −2.0
+     - +14.6
+     - +29.9
+     - +391.4
+     - +8.2
    * - 10, z, residual word written
-     - −9.5
-     - +24.0
-     - +366.3
-     - −40.8
+     - +11.9
+     - +33.3
+     - +388.4
+     - +9.8
    * - 11, rho z partial products, copy B row
-     - +65.6
-     - +33.7
-     - +421.1
-     - −10.8
+     - +25.1
+     - +75.0
+     - +420.2
+     - +23.8
    * - 12, w and rho broadcast registers
-     - +53.3
-     - +9.5
-     - +433.2
-     - −32.2
+     - +127.7
+     - +5.4
+     - +494.7
+     - −17.9
    * - 13, tile input registers
-     - +270.2
-     - +133.8
-     - +514.9
-     - +64.4
+     - +273.2
+     - +154.4
+     - +518.9
+     - +69.0
    * - 14, A and G products
-     - +12.8
-     - +40.8
-     - +409.5
-     - +15.0
+     - +29.7
+     - +42.8
+     - +416.8
+     - +16.0
    * - 15, product registers
-     - +10.0
-     - +42.3
-     - +430.9
-     - +14.8
+     - +10.9
+     - +49.9
+     - +423.7
+     - +18.7
    * - 16, accumulate
-     - +42.3
-     - +65.7
-     - +456.6
-     - +25.9
+     - +42.7
+     - +63.6
+     - +452.5
+     - +24.0
 
 Timing closure
 --------------

@@ -128,8 +128,10 @@ moved hold by about 45 ps at FF (R22), against about 100 ps in run 19.
 Sign-off of the build through the swap stage
 --------------------------------------------
 
-``signoff run signoff/speke_det.toml -j 8`` on the build up to the swap
-stage, with the pending rows of run 19:
+The whole run recorded in ``speke_det_signoff.txt`` (``signoff run
+signoff/speke_det.toml -j 8``, after the tile's own run on the same tile
+GDS, with the pending rows of 14abe32) ends ``SIGNOFF OPEN speke_det
+(not signed off): 26 passed; open: slack, clocks, electrical, record``:
 
 .. list-table:: Top, sign-off
    :header-rows: 1
@@ -157,14 +159,18 @@ stage, with the pending rows of run 19:
    * - Routing, DRC, LVS
      - clean
      - clean
+   * - IR drop, power at TT
+     - 1.50%, 139.6 mW
+     - 1.50% (10.5 mV at ``u_tile_6``), 137.4 mW
 
-That run ended SIGNOFF FAIL on the check ``levels`` as well: make had
-rebuilt the tile from its clock stage once more after the tile's own
-sign-off run, since the clock stage's script had changed, and no run of
-the tile had judged the new GDS. The tile's whole run was then made again
-on that GDS (SIGNOFF PASS, with the same figures). Without the tile's
-run, that top run counted no power for the tiles, so its power and IR
-drop figures are left out here.
+Two earlier whole runs of the top on the same layout ended SIGNOFF FAIL
+on the check ``levels``, with the same figures otherwise. In the first,
+make had rebuilt the tile once more after the tile's own run, and no run
+of the tile had judged the new GDS. In the second, the tile's run was
+started at the same time as the top's and had not finished when the top
+read it. Without the tile's run the top counts no power for the tiles
+(65.4 mW in those runs). The tile's run must end before the top's
+starts, as ``make signoff`` orders them.
 
 ``scripts/clock_tree.sh`` on that build passes insertion (560.6 ps at SS,
 on ``u_tile_4/u_fuse_unit.n_q[0]``; run 19: 670.4 ps) and the port
