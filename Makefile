@@ -58,7 +58,7 @@ floorplan: $(B)/2_1_floorplan.odb
 pdn: $(B)/2_2_pdn.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_2_route.odb
-eco: $(B)/5_4_swap.odb
+eco: $(B)/5_4_swap.odb $(if $(filter det_tile,$(LEVEL)),,$(B)/5_5_eco_last.odb)
 final: $(B)/6_final.gds $(B)/6_final.png
 
 # The top reads the tile's views
@@ -163,11 +163,22 @@ $(B)/5_4_swap.odb: $(B)/stamps/5_4_swap | $(B)/5_3_eco.odb
 	$(call run,$(OPENROAD) flow/eco_swap.tcl,5_4_swap)
 	$(call run,$(OPENROAD) flow/eco_swap_apply.tcl,5_4_swap_apply)
 
+# Last repair on the routed wires: new global routes only for the nets
+# that it touches, then every net routed again in its guides. The tile
+# signs off after its swaps, so the stage runs at the top only.
+$(B)/stamps/5_5_eco_last: $(B)/stamps/5_4_swap FORCE
+	@$(STAMP) $@ $< flow/eco_last.tcl $(CLOCKED)
+
+$(B)/5_5_eco_last.odb: $(B)/stamps/5_5_eco_last | $(B)/5_4_swap.odb
+	$(call run,$(OPENROAD) flow/eco_last.tcl,5_5_eco_last)
+
+ROUTED := $(if $(filter det_tile,$(LEVEL)),5_4_swap,5_5_eco_last)
+
 # Fill, netlist, parasitics and GDS
-$(B)/stamps/6_final: $(B)/stamps/5_4_swap FORCE
+$(B)/stamps/6_final: $(B)/stamps/$(ROUTED) FORCE
 	@$(STAMP) $@ $< flow/finish.tcl $(CLOCKED)
 
-$(B)/6_final.odb: $(B)/stamps/6_final | $(B)/5_4_swap.odb
+$(B)/6_final.odb: $(B)/stamps/6_final | $(B)/$(ROUTED).odb
 	$(call run,$(OPENROAD) flow/finish.tcl,6_final)
 
 ifeq ($(LEVEL),det_tile)

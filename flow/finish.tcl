@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/open_clocked.tcl
 
-open_clocked_stage $level_dir/5_4_swap.odb
+# The top's last ECO follows its swaps (flow/eco_last.tcl)
+open_clocked_stage $level_dir/[expr {$level eq "det_tile" ? "5_4_swap" : "5_5_eco_last"}].odb
 
 # Every row is filled, without decaps, whose metal could break spacing to
 # the routed wires
