@@ -52,7 +52,8 @@ foreach inst [$block getInsts] {
 }
 puts "Far registers: $count behind a buffer of their own"
 
-repair_design
+# Routing again lengthens some nets, so slew and load keep 10% in hand
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
 # Useful skew at clock gates
@@ -99,6 +100,43 @@ foreach endpoint $endpoints {
 puts "Useful skew at clock gates: $count gates behind one more buffer"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold endpoints that the repair leaves (RSZ-0064: the ECO stage of run 21
+# stopped at -3.4 ps against its 10 ps margin) get a buffer of their own
+# ahead of the endpoint pin, beside its register, where setup at SS has 30
+# ps to spare; up to three rounds
+set count 0
+for {set round 0} {$round < 3} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      lappend pins $pin
+    }
+  }
+  set added 0
+  foreach pin [lsort -unique $pins] {
+    set setup 1e9
+    foreach path [find_timing_paths -path_delay max -scenes ss -to $pin -group_path_count 1] {
+      set setup [get_property $path slack]
+    }
+    if {$setup < 30} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set buffer eco_hold_$count
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    lassign [$inst getLocation] x y
+    [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst] setLocation $x $y
+    incr count
+    incr added
+  }
+  puts "Hold, round $round: [llength [lsort -unique $pins]] endpoints under [expr {$hold_margin / 2.0}] ps, $added buffered"
+  if {!$added} {
+    break
+  }
+}
 
 # Only new and resized cells move
 foreach inst [$block getInsts] {
