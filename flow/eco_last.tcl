@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 }
 puts "Far registers: $count behind a buffer of their own"
 
-# Routing again lengthens some nets, so slew and load keep 10% in hand
-repair_design -slew_margin 10 -cap_margin 10
+# Routing again lengthens some nets, so slew and load keep a quarter in
+# hand: with 10% the last route of run 21 left 5 pins up to 0.51 ns
+# (limit 0.32), on untouched nets whose wires it routed longer
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin $setup_margin
 
 # Useful skew at clock gates
@@ -62,7 +64,10 @@ repair_timing -setup -setup_margin $setup_margin
 # enable still misses while every path that leaves its registers has 40
 # ps to spare waits behind one small buffer (about 15 ps at SS).
 set endpoints {}
-foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+# Sign-off read the gate enable fed by chn_valid 16 ps worse than the
+# flow did after this repair (run 21: +10.3 against -6.2 ps), so gates
+# within twice the setup margin are taken.
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {2 * $setup_margin}]] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 set count 0
