@@ -24,9 +24,11 @@ foreach inst [$block getInsts] {
 
 # Margins for the last route. Routing again inside the same guides moved
 # slack by up to 7 ps elsewhere, and the flow read setup 6.5 ps better
-# than sign-off on run 20.
+# than sign-off on run 20. Hold keeps 15 ps, since flat timing read the
+# paths from the tiles' flops into the spine 7 ps worse than the tile's
+# timing view did (run 21: -6.8 ps at FF, against a pass at sign-off).
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 global_route -start_incremental
 
