@@ -62,6 +62,8 @@ set classes {
   "clock delay buffers" "clock_tree_synthesis" {buffer inverter} {^delaybuf_\d+_}
   "clock skew buffers" "ECO" {buffer inverter} {^eco_skew_(late_)?\d+$}
   "hold buffers" "repair_timing -hold" {buffer} {^hold\d+$}
+  "last ECO clock buffers" "last ECO" {buffer inverter} {^eco_(clock_slew|gate_skew)_\d+$}
+  "last ECO hold buffers" "last ECO" {buffer} {^eco_hold_\d+$}
   "port buffers" "buffer_ports" {buffer} {^(input|output)\d+$}
   "placement buffers" "global_placement" {buffer} {^place\d+$}
   "wire repeaters" "repair_design" {buffer inverter} {^wire\d+$}
