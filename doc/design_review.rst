@@ -206,8 +206,16 @@ Rows R14 to R18 come from a second reading of the plan.
        left -36.2 ps at FF, so it still moves hold, by about 45 ps. A last
        ECO that repaired on the routed wires and routed only the touched
        nets again stopped in ``detailed_route`` on broken connectivity of
-       other nets, and is not in the flow. Still open.
-     - Runs 11, 17, 18, 19 and 20 (the flow's own reports and sign-off).
+       other nets. In run 21 the ECO's second route took setup from +11.1
+       to -213.3 ps and hold at FF from -3.4 to -50.6 ps. A last ECO stage
+       after the swaps (``flow/eco_last.tcl``) now repairs on the routed
+       wires, gives new global routes only to the nets it touches, and
+       routes every net again inside its guides; its route moved setup
+       by 6 ps and hold at FF by about 10 ps, and sign-off's hold passes
+       at every corner (run 21a). Partly mended: the ECO stage's own
+       second route still starts its global route from scratch, and the
+       port registers that the trunk balanced move with it.
+     - Runs 11, 17, 18, 19, 20 and 21 (the flow's own reports and sign-off).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
        where sign-off and the project's flat timing on the flow's own SPEF
