@@ -24,11 +24,9 @@ foreach inst [$block getInsts] {
 
 # Margins for the last route. Routing again inside the same guides moved
 # slack by up to 7 ps elsewhere, and the flow read setup 6.5 ps better
-# than sign-off on run 20. Hold keeps 15 ps, since flat timing read the
-# paths from the tiles' flops into the spine 7 ps worse than the tile's
-# timing view did (run 21: -6.8 ps at FF, against a pass at sign-off).
+# than sign-off on run 20.
 set setup_margin 10
-set hold_margin 15
+set hold_margin 10
 
 global_route -start_incremental
 
@@ -54,10 +52,8 @@ foreach inst [$block getInsts] {
 }
 puts "Far registers: $count behind a buffer of their own"
 
-# Routing again lengthens some nets, so slew and load keep a quarter in
-# hand: with 10% the last route of run 21 left 5 pins up to 0.51 ns
-# (limit 0.32), on untouched nets whose wires it routed longer
-repair_design -slew_margin 25 -cap_margin 25
+# Routing again lengthens some nets, so slew and load keep 10% in hand
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 
 # Useful skew at clock gates
@@ -66,10 +62,7 @@ repair_timing -setup -setup_margin $setup_margin
 # enable still misses while every path that leaves its registers has 40
 # ps to spare waits behind one small buffer (about 15 ps at SS).
 set endpoints {}
-# Sign-off read the gate enable fed by chn_valid 16 ps worse than the
-# flow did after this repair (run 21: +10.3 against -6.2 ps), so gates
-# within twice the setup margin are taken.
-foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max [expr {2 * $setup_margin}]] {
+foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 set count 0
