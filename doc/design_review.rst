@@ -325,5 +325,7 @@ Rows R14 to R18 come from a second reading of the plan.
        which the requirements do not give. In run 20 the spine's flops
        span 69.8 ps at SS, and the flat skew (126.0 ps at SS) is the
        tile's own spread. It passes at TT (92.6 ps) and FF (72.5 ps).
+       In run 21a it reads 124.5 ps at SS and 100.6 ps at TT, and passes
+       at FF (90.8 ps).
      - Run 16 (clock arrivals in the routed tile at SS);
-       ``scripts/clock_tree.sh`` at the top (runs 19 and 20).
+       ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a).

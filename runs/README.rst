@@ -268,11 +268,44 @@ estimate.
      - 0
      - 35,167
      - 391.8 × 261.9
+   * - `21 <21_clean_rebuild.rst>`_
+     - det_tile
+     - 6
+     - from an empty build: GDS, views, whole sign-off (PASS)
+     - +10.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - not counted
+     - 86.4 × 83.7
+   * - `21a <21_clean_rebuild.rst>`_
+     - speke_det
+     - 6
+     - from an empty build, last ECO on routed wires: GDS, hand-off, whole sign-off (OPEN)
+     - −6.2
+     - −14
+     - +1.9
+     - 0
+     - 0
+     - 36,164
+     - 391.8 × 261.9
+   * - `21b <21_clean_rebuild.rst>`_
+     - speke_det
+     - 6
+     - 21a's swap stage, last ECO with wider reach (reverted): whole sign-off (OPEN)
+     - +7.5
+     - 0
+     - −3.3
+     - 0
+     - 0
+     - not counted
+     - 391.8 × 261.9
 
 The layout pictures of the latest placement of each level are
-``det_tile_place.png`` and ``speke_det_place.png`` (run 19, whose
-placement run 20 keeps), and of the routed levels ``det_tile_routed.png``
-and ``speke_det_routed.png`` (run 20). ``det_tile_signoff.txt`` and
+``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
+routed levels ``det_tile_routed.png`` and ``speke_det_routed.png`` (runs
+21 and 21a). ``det_tile_signoff.txt`` and
 ``speke_det_signoff.txt`` hold the summary lines of the last whole
 sign-off run of each level, and ``speke_det_flat_timing.txt`` an excerpt
-of the flat timing of run 19.
+of the flat timing of run 21a.
