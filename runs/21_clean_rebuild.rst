@@ -176,6 +176,17 @@ Own checks on run 21a:
   ``u_reduce_tree.g_column[3].node_p_i[11]``), paths that sign-off reads
   at +1.9 ps through the tile's timing view.
 
+* ``scripts/check_floorplan`` and ``scripts/slvt_share.py`` pass at both
+  levels (top SLVT 13.1%, tile 21.8%), and ``scripts/xcheck_reset.sh``
+  passes.
+* ``scripts/scan_shift.sh --stage 6_final speke_det`` fails (480 s): the
+  shift passes, a pattern out of all 60 chains after 480 load cycles with
+  every unload bit known, but the trace finds 12 chains that differ from
+  the flow's chain report. ``flow/scan_restitch.tcl`` reorders the chains
+  in leaf order at the clock stage (since run 20) and does not write
+  ``reports/scan_chains.txt`` again, so the report is the placement
+  stage's order. The check was not run on run 20.
+
 Cells
 -----
 
