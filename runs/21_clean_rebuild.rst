@@ -185,7 +185,7 @@ Own checks on run 21a:
   the flow's chain report. ``flow/scan_restitch.tcl`` reorders the chains
   in leaf order at the clock stage (since run 20) and does not write
   ``reports/scan_chains.txt`` again, so the report is the placement
-  stage's order. The check was not run on run 20.
+  stage's order. No run of this check on run 20 is recorded.
 
 Cells
 -----
