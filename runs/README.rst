@@ -301,11 +301,22 @@ estimate.
      - 0
      - not counted
      - 391.8 × 261.9
+   * - `22 <22_last_eco_extracted.rst>`_
+     - speke_det
+     - 6
+     - 21a's swap stage, last ECO on extracted wires: whole sign-off (PASS, recorded)
+     - +10.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 35,836
+     - 391.8 × 261.9
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
 routed levels ``det_tile_routed.png`` and ``speke_det_routed.png`` (runs
-21 and 21a). ``det_tile_signoff.txt`` and
+21 and 22). ``det_tile_signoff.txt`` and
 ``speke_det_signoff.txt`` hold the summary lines of the last whole
 sign-off run of each level, and ``speke_det_flat_timing.txt`` an excerpt
-of the flat timing of run 21a.
+of the flat timing of run 22.
