@@ -214,8 +214,13 @@ Rows R14 to R18 come from a second reading of the plan.
        by 6 ps and hold at FF by about 10 ps, and sign-off's hold passes
        at every corner (run 21a). Partly mended: the ECO stage's own
        second route still starts its global route from scratch, and the
-       port registers that the trunk balanced move with it.
-     - Runs 11, 17, 18, 19, 20 and 21 (the flow's own reports and sign-off).
+       port registers that the trunk balanced move with it. The last ECO
+       now brings them back on the extracted wires: a delay buffer comes
+       out above the late port-register branch, and late scan chain ends
+       move to a nearer copy of their gate; sign-off's port skew went
+       from 58.8 to 34.4 ps at SS and passes at every corner (run 22).
+     - Runs 11, 17, 18, 19, 20, 21 and 22 (the flow's own reports and
+       sign-off).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
        where sign-off and the project's flat timing on the flow's own SPEF
@@ -231,9 +236,16 @@ Rows R14 to R18 come from a second reading of the plan.
        was therefore a placement estimate, which on the tile came within a
        few ps of sign-off and at the top read a detoured net at a quarter
        of its load. Each stage that extracts now writes its SPEF and reads
-       it back before it times or repairs.
+       it back before it times or repairs. A second gap lay in the port
+       budgets, which count from the register nearest the mean clock
+       arrival: the flow chose it on placement estimates, 15 ps earlier
+       than sign-off's choice on the extracted wires, and read the input
+       ``chn_valid`` at +9.1 ps where sign-off read -6.2 ps (run 21a). The
+       last ECO reads its SDC again after the SPEF and then reads that
+       path at -6.0 ps; its repair mended it, and sign-off's setup
+       (+10.3 ps) equals the flow's final figure (run 22).
      - Runs 11 and 16; the flow's stage reports against sign-off in
-       run 17.
+       runs 17 and 22.
    * - R24
      - The tile's useful skew delays its fuse results by up to 55 ps, which
        closes the tile's setup but puts the flat insertion at 630 ps on

@@ -169,6 +169,20 @@ The trunk is routed on M4 to M7 with the other clock nets, since the
 router has no layer range for single nets, so the router picks the layer
 of each segment.
 
+The port registers (every register that an input reaches or that drives
+an output, 473 at the top) must lie within 5% of the period, 45.2 ps, of
+the spine's mean arrival at every corner. The trunk balances them on
+placement estimates, and the routes after the clock stage move them: in
+run 21a they ended up to 58.8 ps late at SS. The last ECO stage measures
+them again on the extracted wires and, while every port register below it
+stays within 30 ps, takes a delay buffer out above the late
+port-register branch (``delaybuf_2_``, about 20 ps at SS, above 117 port
+registers); a port register still late on a copy of a clock gate moves
+to the nearest copy of the same gate that brings it within 25 ps, and
+flops behind clock buffers of their own hang on a new sibling of their
+leaf beside them. Sign-off then reads 34.4 / 37.6 / 40.5 ps at SS / TT /
+FF (run 22).
+
 Flat timing
 -----------
 
