@@ -14,6 +14,7 @@ set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
 set block [ord::get_db_block]
 
 extract_stage 5_5_eco_last_before
+
 report_stage 5_5_eco_last_before
 
 # Masters and places before the repair
@@ -51,6 +52,299 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "Far registers: $count behind a buffer of their own"
+
+# Port registers back to the mean
+# Sign-off holds every register on a port path within 5% of the period
+# (45.2 ps) of the mean clock arrival at every corner. The trunk balanced
+# them on placement estimates, and after the routes the branch that serves
+# most of them lay 44 to 53 ps late at SS, and three scan chain ends on
+# the main tree 52 to 59 ps (run 21a). A delay buffer above a late branch
+# comes out while every port register below it stays within the target,
+# and a register on a copy of a clock gate moves to another copy of the
+# same gate that lies nearer the mean.
+set port_target 30
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# Arrival at a pin, midway between early and late, by corner in ps
+proc clock_at {pin} {
+  set found {}
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  if {[dict exists $times clk]} {
+    dict for {corner time} [dict get $times clk] {
+      dict set found $corner [expr {$time * 1e12}]
+    }
+  }
+  return $found
+}
+proc port_registers {} {
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk hclk rst_n hresetn scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  set cells {}
+  foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells -trace_arcs enabled] {
+    dict set cells [get_full_name $cell] 1
+  }
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells -trace_arcs enabled] {
+    dict set cells [get_full_name $cell] 1
+  }
+  return $cells
+}
+# {register {corner offset}} of the port registers on clk
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set cells [port_registers]
+  set offsets {}
+  dict for {pin corners} $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $cells $cell]} {
+      continue
+    }
+    dict for {corner time} $corners {
+      dict set offsets $cell $corner [expr {($time - [dict get $means $corner]) * 1e12}]
+    }
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  set worst 0
+  dict for {cell corners} $offsets {
+    dict for {corner offset} $corners {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+  return $worst
+}
+# The clock buffers above a register, nearest first
+proc clock_drivers {inst} {
+  set drivers {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend drivers $inst
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+set offsets [port_offsets]
+puts [format "Port registers: %d, worst %.1f ps from the mean" [dict size $offsets] [worst_offset $offsets]]
+
+# Delay buffers above late branches
+set removed 0
+for {set round 0} {$round < 4} {incr round} {
+  # Each delay buffer with a single load above a late port register,
+  # with the offsets of every port register below it
+  set below {}
+  dict for {cell corners} $offsets {
+    set inst [sta::sta_to_db_inst [get_cells $cell]]
+    foreach driver [clock_drivers $inst] {
+      if {[string match delaybuf_* [$driver getName]]} {
+        dict lappend below [$driver getName] $corners
+      }
+    }
+  }
+  set done 0
+  dict for {name list} $below {
+    set inst [$block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] != 2 || [llength [$output getBTerms]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set at_in [clock_at [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == input"]]]
+    set at_out [clock_at [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
+    set late 0
+    set fits 1
+    foreach corners $list {
+      dict for {corner offset} $corners {
+        set shift [expr {[dict get $at_out $corner] - [dict get $at_in $corner]}]
+        if {$offset > $port_target} {
+          set late 1
+        }
+        if {$offset - $shift < -$port_target} {
+          set fits 0
+        }
+      }
+    }
+    if {!$late || !$fits} {
+      continue
+    }
+    # The buffer's load moves to its input net
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    puts "Port registers: delay buffer $name taken out above [llength $list] port registers"
+    incr removed
+    set done 1
+    break
+  }
+  if {!$done} {
+    break
+  }
+  set offsets [port_offsets]
+}
+
+# Copies of a clock gate: the enable and test enable come from the same
+# driver through buffers
+proc root_driver {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc gate_key {inst} {
+  return [list [root_driver [$inst findITerm ENA]] [root_driver [$inst findITerm SE]]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates [gate_key $inst] $inst
+  }
+}
+set moved 0
+dict for {cell corners} $offsets {
+  set late 0
+  dict for {corner offset} $corners {
+    if {abs($offset) > $port_target} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set clock [[$inst findITerm CLK] getNet]
+  set gate [[$clock getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set here [clock_at [get_full_name [get_pins -of_objects [get_cells [$gate getName]] -filter "direction == output"]]]
+  set best ""
+  set best_distance 60000
+  foreach copy [dict get $gates [gate_key $gate]] {
+    if {$copy eq $gate} {
+      continue
+    }
+    lassign [$copy getLocation] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set there [clock_at [get_full_name [get_pins -of_objects [get_cells [$copy getName]] -filter "direction == output"]]]
+    set fits 1
+    dict for {corner offset} $corners {
+      set new [expr {$offset + [dict get $there $corner] - [dict get $here $corner]}]
+      if {abs($new) > $port_target - 5} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "Port registers: no copy of [$gate getName] near the mean for $cell"
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect [[$best findITerm GCLK] getNet]
+  puts [format "Port registers: %s from %s to %s, %.1f um away" $cell [$gate getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  incr moved
+}
+set offsets [port_offsets]
+puts [format "Port registers: %d delay buffers out, %d registers on another gate copy, worst now %.1f ps from the mean" \
+  $removed $moved [worst_offset $offsets]]
+
+# Slew on the extracted wires
+# repair_design judges a net on its own wire estimate, and passed nets
+# that sign-off read at up to 0.506 ns (run 21a: 123 um from a BUFx6f
+# with 54.7 fF of wire, and 70 um from a NAND2x1). A load pin over 85% of
+# the 320 ps limit on the extracted wires gets a buffer a third of the way
+# from the driver to the far loads, which then drives them.
+set slew_target [expr {0.85 * 320}]
+set slow {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  if {[get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $slew_target} {
+    dict lappend slow [get_nets -of_objects $pin] [get_full_name $pin]
+  }
+}
+set count 0
+dict for {sta_net loads} $slow {
+  set net_name [get_full_name $sta_net]
+  set net [sta::sta_to_db_net $sta_net]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  # The loads beyond 30 um of the driver; a near load misses with them
+  set far {}
+  set sx 0
+  set sy 0
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > 30000} {
+      lappend far [get_full_name $pin]
+      incr sx $lx
+      incr sy $ly
+    }
+  }
+  if {![llength $far]} {
+    puts "Slew: $net_name misses near its driver ([llength $loads] loads)"
+    continue
+  }
+  set buffer eco_slew_$count
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far -buffer_name $buffer -net_name ${buffer}_net
+  set x [expr {$dx + (($sx / [llength $far]) - $dx) / 3}]
+  set y [expr {$dy + (($sy / [llength $far]) - $dy) / 3}]
+  [$block findInst $buffer] setLocation $x $y
+  puts [format "Slew: %s, %d far loads behind %s" $net_name [llength $far] $buffer]
+  incr count
+}
+puts "Slew on the extracted wires: [dict size $slow] nets over [format %.0f $slew_target] ps, $count buffered"
 
 # Routing again lengthens some nets, so slew and load keep 10% in hand
 repair_design -slew_margin 10 -cap_margin 10

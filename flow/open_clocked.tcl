@@ -23,11 +23,19 @@ proc open_clocked_stage {checkpoint {corners {ss ff}}} {
 # every net kept its earlier estimate (on the top of run 11 a 38.6 fF net
 # kept 9.8 fF, 240 ps of setup), while the SPEF that it writes holds the
 # whole extraction. The flow times what sign-off reads.
+#
+# The port budgets are then read again, so that they count from the
+# register that sign-off puts at the mean on the extracted wires. Chosen on
+# the placement estimates, the reference register of the top's clk lay 15
+# ps earlier, and the flow read chn_valid's input path at +9.1 ps where
+# sign-off read -6.2 ps (run 21a); read again, the flow read -6.0 ps.
 proc extract_stage {name} {
   global level_dir platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $level_dir/$name.spef
   read_spef $level_dir/$name.spef
+  read_sdc -mode func $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Setup and hold figures of every scene, and the tree, into one report

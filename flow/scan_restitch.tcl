@@ -72,6 +72,7 @@ proc port_exit {bterm} {
 }
 
 set restitched 0
+set new_orders {}
 set before_links 0
 set after_links 0
 set link_buffers {}
@@ -124,6 +125,7 @@ foreach bterm [$block getBTerms] {
     lappend ordered {*}[dict get $leaves $leaf]
   }
   incr after_links [expr {[llength $order] - 1}]
+  dict set new_orders $index [lmap flop $ordered {$flop getName}]
 
   # Stitched again: each scan input on the previous flop's output
   foreach flop [lrange $members 1 end] {
@@ -173,3 +175,43 @@ foreach inst [lsort -unique $link_buffers] {
   }
 }
 puts "Scan by leaf: $restitched chains, links between leaves $before_links before, $after_links after, $removed link buffers removed"
+
+# The chain report follows the new order, so that the hand-off and the
+# scan check read the chains as built. Every chain restitched here must
+# stand in the report, with its flops.
+set path $level_dir/reports/scan_chains.txt
+set file [open $path]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+set chains {}
+set headers {}
+set index ""
+foreach line $lines {
+  if {[regexp {^chain (\d+) clock (\S+) length (\d+)$} $line -> index clock length]} {
+    dict set headers $index $line
+    dict set chains $index {}
+  } elseif {$index ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    dict lappend chains $index $name
+  } else {
+    error "scan chain report: unparsed line '$line'"
+  }
+}
+dict for {index order} $new_orders {
+  if {![dict exists $chains $index]} {
+    error "scan chain report: chain $index is not in $path"
+  }
+  if {[lsort [dict get $chains $index]] ne [lsort $order]} {
+    error "scan chain report: chain $index holds other flops than the report lists"
+  }
+  dict set chains $index $order
+}
+set file [open $path.tmp w]
+dict for {index header} $headers {
+  puts $file $header
+  foreach name [dict get $chains $index] {
+    puts $file "  $name"
+  }
+}
+close $file
+file rename -force $path.tmp $path
+puts "Scan chain report: [dict size $new_orders] chains written in their new order"
