@@ -340,8 +340,10 @@ dict for {sta_net loads} $slow {
   insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far -buffer_name $buffer -net_name ${buffer}_net
   set x [expr {$dx + (($sx / [llength $far]) - $dx) / 3}]
   set y [expr {$dy + (($sy / [llength $far]) - $dy) / 3}]
-  [$block findInst $buffer] setLocation $x $y
-  puts [format "Slew: %s, %d far loads behind %s" $net_name [llength $far] $buffer]
+  # insert_buffer takes the name as a prefix
+  set inserted [[[sta::sta_to_db_pin [get_pins [lindex $far 0]]] getNet] getFirstOutput]
+  [$inserted getInst] setLocation $x $y
+  puts [format "Slew: %s, %d far loads behind %s" $net_name [llength $far] [[$inserted getInst] getName]]
   incr count
 }
 puts "Slew on the extracted wires: [dict size $slow] nets over [format %.0f $slew_target] ps, $count buffered"
