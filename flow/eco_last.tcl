@@ -395,6 +395,17 @@ foreach endpoint $endpoints {
 }
 puts "Useful skew at clock gates: $count gates behind one more buffer"
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold out of the tiles
+# The tiles' timing views read hold from a tile into the spine about 12
+# ps better than the flat timing of both levels: on run 21a the flow read
+# u_tile_3/msg_data[12] into u_dn_link_tx.message_q[108] at +5.0 ps at FF,
+# sign-off at +1.9 ps, and scripts/flat_timing.sh at -6.8 ps. With a 10%
+# early derate on the tiles instead of the SDC's 5%, the flow reads that
+# path at -4.4 ps, so the hold repair runs with it, and the SDC's derate
+# comes back before the route.
+set tiles [get_cells -filter "ref_name == det_tile"]
+set_timing_derate -early 0.90 -cell_delay $tiles
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold endpoints that the repair leaves (RSZ-0064: the ECO stage of run 21
@@ -433,6 +444,8 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+set_timing_derate -early 0.95 -cell_delay $tiles
 
 # Only new and resized cells move
 foreach inst [$block getInsts] {
