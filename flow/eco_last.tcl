@@ -410,14 +410,27 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold endpoints that the repair leaves (RSZ-0064: the ECO stage of run 21
 # stopped at -3.4 ps against its 10 ps margin) get a buffer of their own
-# ahead of the endpoint pin, beside its register, where setup at SS has 30
-# ps to spare; up to three rounds
+# ahead of the endpoint pin, beside the pin, where setup at SS has 30
+# ps to spare; up to three rounds. An endpoint that an input port reaches
+# keeps 20 ps: the flat timing counts the tiles' flops in the mean arrival
+# that the port budgets start from, and read smp_re[4] into
+# u_smp_feeder.beat_re[4] at -7.2 ps at FF, 10.5 ps below the flow's
+# reading on sign-off's reference register, which sign-off passed (run
+# 22).
+set input_hold_margin 20
 set count 0
 for {set round 0} {$round < 3} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$hold_margin / 2.0}]] {
+  foreach path [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_hold_margin] {
     set pin [get_property $path endpoint]
-    if {![$pin is_top_level_port]} {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set limit [expr {$hold_margin / 2.0}]
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      set limit $input_hold_margin
+    }
+    if {[get_property $path slack] < $limit} {
       lappend pins $pin
     }
   }
@@ -434,12 +447,14 @@ for {set round 0} {$round < 3} {incr round} {
     set buffer eco_hold_$count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
       -buffer_name $buffer -net_name ${buffer}_net
-    lassign [$inst getLocation] x y
-    [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst] setLocation $x $y
+    # beside the pin, which for an SRAM lies far from the macro's origin
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] - x y
+    [[[$iterm getNet] getFirstOutput] getInst] setLocation $x $y
     incr count
     incr added
   }
-  puts "Hold, round $round: [llength [lsort -unique $pins]] endpoints under [expr {$hold_margin / 2.0}] ps, $added buffered"
+  puts "Hold, round $round: [llength [lsort -unique $pins]] endpoints under [expr {$hold_margin / 2.0}] ps ($input_hold_margin ps from an input), $added buffered"
   if {!$added} {
     break
   }
