@@ -207,6 +207,64 @@ for {set round 0} {$round < 4} {incr round} {
   set offsets [port_offsets]
 }
 
+# Late port registers behind clock buffers of their own
+# The far-register step above gives a flop far from its leaf a buffer of
+# its own, about 20 ps later; on the clean rebuild eight
+# u_smp_feeder.beat_re flops got one and lay 46 to 50 ps after the mean
+# at SS. Such buffers of a leaf then take their clock from a new buffer
+# beside them, a sibling of the leaf on the leaf's own input, which skips
+# the leaf's long wire.
+set groups {}
+dict for {cell corners} $offsets {
+  set late 0
+  dict for {corner offset} $corners {
+    if {$offset > $port_target} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set own [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+  if {![string match eco_clock_slew_* [$own getName]]} {
+    continue
+  }
+  set leaf [[[[$own findITerm A] getNet] getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    dict lappend groups [$leaf getName] $own
+  }
+}
+set count 0
+dict for {leaf_name owns} $groups {
+  set leaf [$block findInst $leaf_name]
+  set sx 0
+  set sy 0
+  foreach own $owns {
+    lassign [$own getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set name eco_port_leaf_$count
+  set sibling [odb::dbInst_create $block [$leaf getMaster] $name]
+  $sibling setLocation [expr {$sx / [llength $owns]}] [expr {$sy / [llength $owns]}]
+  $sibling setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+  [$sibling findITerm Y] connect $net
+  foreach own $owns {
+    set iterm [$own findITerm A]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Port registers: [llength $owns] flops' own clock buffers of $leaf_name on $name beside them"
+  incr count
+}
+if {$count} {
+  set offsets [port_offsets]
+}
+
 # Copies of a clock gate: the enable and test enable come from the same
 # driver through buffers
 proc root_driver {iterm} {
@@ -233,6 +291,54 @@ foreach inst [$block getInsts] {
     dict lappend gates [gate_key $inst] $inst
   }
 }
+# Clock buffers with no gate above them that drive registers: a register
+# on one of them can move to another of the same clock
+proc ungated {inst} {
+  foreach driver [concat [list $inst] [clock_drivers_from [clock_input $inst]]] {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clock_drivers_from {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend drivers $inst
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $drivers
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks && [ungated $inst]} {
+    lappend leaves $inst
+  }
+}
+
+# A register over the target moves, with the clock buffer of its own if
+# it has one, to the nearest copy of its gate, or for an ungated register
+# to the nearest ungated leaf, that brings it within 25 ps at SS and FF
 set moved 0
 dict for {cell corners} $offsets {
   set late 0
@@ -245,17 +351,28 @@ dict for {cell corners} $offsets {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells $cell]]
-  set clock [[$inst findITerm CLK] getNet]
-  set gate [[$clock getFirstOutput] getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  set entry [$inst findITerm CLK]
+  set own [[[$entry getNet] getFirstOutput] getInst]
+  if {[string match eco_clock_slew_* [$own getName]]} {
+    set entry [$own findITerm A]
+  }
+  set driver [[[$entry getNet] getFirstOutput] getInst]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set candidates [dict get $gates [gate_key $driver]]
+    set reach 60000
+  } elseif {[lsearch -exact $leaves $driver] >= 0} {
+    set candidates $leaves
+    set reach 40000
+  } else {
+    puts "Port registers: $cell stays on [$driver getName]"
     continue
   }
   lassign [$inst getLocation] x y
-  set here [clock_at [get_full_name [get_pins -of_objects [get_cells [$gate getName]] -filter "direction == output"]]]
+  set here [clock_at [get_full_name [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]]]
   set best ""
-  set best_distance 60000
-  foreach copy [dict get $gates [gate_key $gate]] {
-    if {$copy eq $gate} {
+  set best_distance $reach
+  foreach copy $candidates {
+    if {$copy eq $driver} {
       continue
     }
     lassign [$copy getLocation] cx cy
@@ -264,6 +381,9 @@ dict for {cell corners} $offsets {
       continue
     }
     set there [clock_at [get_full_name [get_pins -of_objects [get_cells [$copy getName]] -filter "direction == output"]]]
+    if {![dict size $there]} {
+      continue
+    }
     set fits 1
     dict for {corner offset} $corners {
       set new [expr {$offset + [dict get $there $corner] - [dict get $here $corner]}]
@@ -277,17 +397,16 @@ dict for {cell corners} $offsets {
     }
   }
   if {$best eq ""} {
-    puts "Port registers: no copy of [$gate getName] near the mean for $cell"
+    puts "Port registers: nothing near the mean within reach for $cell on [$driver getName]"
     continue
   }
-  set iterm [$inst findITerm CLK]
-  $iterm disconnect
-  $iterm connect [[$best findITerm GCLK] getNet]
-  puts [format "Port registers: %s from %s to %s, %.1f um away" $cell [$gate getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  $entry disconnect
+  $entry connect [[$best findITerm [expr {[string match ICG* [[$best getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  puts [format "Port registers: %s from %s to %s, %.1f um away" $cell [$driver getName] [$best getName] [expr {$best_distance / 1000.0}]]
   incr moved
 }
 set offsets [port_offsets]
-puts [format "Port registers: %d delay buffers out, %d registers on another gate copy, worst now %.1f ps from the mean" \
+puts [format "Port registers: %d delay buffers out, %d registers moved, worst now %.1f ps from the mean" \
   $removed $moved [worst_offset $offsets]]
 
 # Slew on the extracted wires
