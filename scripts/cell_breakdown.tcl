@@ -65,6 +65,7 @@ set classes {
   "last ECO clock buffers" "last ECO" {buffer inverter} {^eco_(clock_slew|gate_skew)_\d+$}
   "last ECO hold buffers" "last ECO" {buffer} {^eco_hold_\d+$}
   "last ECO slew buffers" "last ECO" {buffer} {^eco_slew_\d+$}
+  "last ECO port leaf buffers" "last ECO" {buffer inverter} {^eco_port_leaf_\d+$}
   "port buffers" "buffer_ports" {buffer} {^(input|output)\d+$}
   "placement buffers" "global_placement" {buffer} {^place\d+$}
   "wire repeaters" "repair_design" {buffer inverter} {^wire\d+$}
