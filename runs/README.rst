@@ -312,6 +312,17 @@ estimate.
      - 0
      - 35,836
      - 391.8 × 261.9
+   * - `23 <23_clean_make_signoff.rst>`_
+     - both
+     - 6
+     - make signoff from an empty build on 695b3fc: tile PASS, top FAIL (hold, record), scan PASS
+     - +7.1
+     - 0
+     - −3.0
+     - 0
+     - 0
+     - 35,535
+     - 391.8 × 261.9
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
