@@ -164,13 +164,16 @@ $(B)/5_4_swap.odb: $(B)/stamps/5_4_swap | $(B)/5_3_eco.odb
 	$(call run,$(OPENROAD) flow/eco_swap_apply.tcl,5_4_swap_apply)
 
 # Last repair on the routed wires: new global routes only for the nets
-# that it touches, then every net routed again in its guides. The tile
-# signs off after its swaps, so the stage runs at the top only.
+# that it touches, then every net routed again in its guides. Its first
+# step mends the clock, slew and setup, its second hold on the wires of
+# that last clock route. The tile signs off after its swaps, so the stage
+# runs at the top only.
 $(B)/stamps/5_5_eco_last: $(B)/stamps/5_4_swap FORCE
-	@$(STAMP) $@ $< flow/eco_last.tcl $(CLOCKED)
+	@$(STAMP) $@ $< flow/eco_last.tcl flow/eco_hold.tcl flow/eco_route.tcl $(CLOCKED)
 
 $(B)/5_5_eco_last.odb: $(B)/stamps/5_5_eco_last | $(B)/5_4_swap.odb
 	$(call run,$(OPENROAD) flow/eco_last.tcl,5_5_eco_last)
+	$(call run,$(OPENROAD) flow/eco_hold.tcl,5_5_eco_hold)
 
 ROUTED := $(if $(filter det_tile,$(LEVEL)),5_4_swap,5_5_eco_last)
 

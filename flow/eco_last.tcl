@@ -6,8 +6,13 @@
 # setup and 73 hold endpoints at sign-off after that route. Only the nets
 # that the repair touches get new global routes; every other net keeps
 # its guides, and the detailed router routes all nets again inside them.
+#
+# This first step mends the clock, slew and setup and routes; hold is
+# repaired in the second step (flow/eco_hold.tcl) on the extraction of
+# this route, the last that changes the clock.
 
 source $::env(FLOW_DIR)/open_clocked.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 open_clocked_stage $level_dir/5_4_swap.odb
 set_dont_use [lsearch -all -inline -not -regexp $dont_use_cells {^(SDF|ICG)}]
@@ -17,17 +22,12 @@ extract_stage 5_5_eco_last_before
 
 report_stage 5_5_eco_last_before
 
-# Masters and places before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_cells_before]
 
 # Margins for the last route. Routing again inside the same guides moved
 # slack by up to 7 ps elsewhere, and the flow read setup 6.5 ps better
 # than sign-off on run 20.
 set setup_margin 10
-set hold_margin 10
 
 global_route -start_incremental
 
@@ -515,127 +515,6 @@ foreach endpoint $endpoints {
 puts "Useful skew at clock gates: $count gates behind one more buffer"
 repair_timing -setup -setup_margin $setup_margin
 
-# Hold out of the tiles
-# The tiles' timing views read hold from a tile into the spine about 12
-# ps better than the flat timing of both levels: on run 21a the flow read
-# u_tile_3/msg_data[12] into u_dn_link_tx.message_q[108] at +5.0 ps at FF,
-# sign-off at +1.9 ps, and scripts/flat_timing.sh at -6.8 ps. With a 10%
-# early derate on the tiles instead of the SDC's 5%, the flow reads that
-# path at -4.4 ps, so the hold repair runs with it, and the SDC's derate
-# comes back before the route.
-set tiles [get_cells -filter "ref_name == det_tile"]
-set_timing_derate -early 0.90 -cell_delay $tiles
-repair_timing -hold -hold_margin $hold_margin
+eco_route $before "Last ECO" eco_last
 
-# Hold endpoints that the repair leaves (RSZ-0064: the ECO stage of run 21
-# stopped at -3.4 ps against its 10 ps margin) get a buffer of their own
-# ahead of the endpoint pin, beside the pin, where setup at SS has 30
-# ps to spare; up to three rounds. An endpoint that an input port reaches
-# keeps 20 ps: the flat timing counts the tiles' flops in the mean arrival
-# that the port budgets start from, and read smp_re[4] into
-# u_smp_feeder.beat_re[4] at -7.2 ps at FF, 10.5 ps below the flow's
-# reading on sign-off's reference register, which sign-off passed (run
-# 22).
-set input_hold_margin 20
-set count 0
-for {set round 0} {$round < 3} {incr round} {
-  set pins {}
-  foreach path [find_timing_paths -path_delay min -scenes {ss ff} -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_hold_margin] {
-    set pin [get_property $path endpoint]
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set limit [expr {$hold_margin / 2.0}]
-    if {[[get_property $path startpoint] is_top_level_port]} {
-      set limit $input_hold_margin
-    }
-    if {[get_property $path slack] < $limit} {
-      lappend pins $pin
-    }
-  }
-  set added 0
-  foreach pin [lsort -unique $pins] {
-    set setup 1e9
-    foreach path [find_timing_paths -path_delay max -scenes ss -to $pin -group_path_count 1] {
-      set setup [get_property $path slack]
-    }
-    if {$setup < 30} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set buffer eco_hold_$count
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
-      -buffer_name $buffer -net_name ${buffer}_net
-    # beside the pin, which for an SRAM lies far from the macro's origin
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    lassign [$iterm getAvgXY] - x y
-    [[[$iterm getNet] getFirstOutput] getInst] setLocation $x $y
-    incr count
-    incr added
-  }
-  puts "Hold, round $round: [llength [lsort -unique $pins]] endpoints under [expr {$hold_margin / 2.0}] ps ($input_hold_margin ps from an input), $added buffered"
-  if {!$added} {
-    break
-  }
-}
-
-set_timing_derate -early 0.95 -cell_delay $tiles
-
-# Only new and resized cells move
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# New global routes for every net on a new, resized or moved cell
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Last ECO: $changed new, resized or moved cells, [dict size $nets] nets with new global routes"
-global_route -end_incremental
-
-# The detailed router stopped on untouched nets when their wires were
-# kept (checkConnectivity break after 35 minutes, run 20), so every signal
-# wire is taken off and all nets are routed again in their guides
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set reports $level_dir/reports
-detailed_route \
-  -output_drc $reports/eco_last_drc.rpt \
-  -droute_end_iter 10 \
-  -or_seed 42 \
-  -verbose 1
-
-save_stage 5_5_eco_last
+save_stage 5_5_1_eco_last
