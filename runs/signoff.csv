@@ -15,16 +15,16 @@ det_tile,timed_endpoints,9110
 det_tile,wire_length_um,94171.1
 speke_det,bench_cycles,10271
 speke_det,bench_cycles_per_re,64
-speke_det,cell_area_um2,5058.82
+speke_det,cell_area_um2,5048.92
 speke_det,core_area_um2,101211
 speke_det,die_area_um2,102619
-speke_det,excepted_endpoints,1458
+speke_det,excepted_endpoints,1452
 speke_det,exceptions,20
-speke_det,hold_slack_ns,0.00253
+speke_det,hold_slack_ns,0.00517
 speke_det,max_delays_ns,7.9042
 speke_det,period_ns,0.9042
-speke_det,power_mw,137.691
-speke_det,setup_slack_ns,0.010314
+speke_det,power_mw,137.503
+speke_det,setup_slack_ns,0.00252
 speke_det,synth_cells,26441
 speke_det,timed_endpoints,24370
-speke_det,wire_length_um,528674
+speke_det,wire_length_um,508677
