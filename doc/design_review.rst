@@ -219,8 +219,14 @@ Rows R14 to R18 come from a second reading of the plan.
        out above the late port-register branch, and late scan chain ends
        move to a nearer copy of their gate; sign-off's port skew went
        from 58.8 to 34.4 ps at SS and passes at every corner (run 22).
-     - Runs 11, 17, 18, 19, 20, 21 and 22 (the flow's own reports and
-       sign-off).
+       That stage still repaired hold before its own route, on estimates
+       of the clock nets it had just made, and the route moved two
+       endpoints by about 13 ps to -3.0 ps at FF (run 23). Hold is now
+       repaired in a second step, on the extraction of that route, the
+       last that changes the clock; its own route moved the worst hold at
+       FF from +10 to +3.7 ps, and sign-off reads +5.2 ps (run 24).
+     - Runs 11, 17, 18, 19, 20, 21, 22, 23 and 24 (the flow's own reports
+       and sign-off).
    * - R23
      - The flow's report of the top's final stage reads -40.2 ps of setup,
        where sign-off and the project's flat timing on the flow's own SPEF

@@ -323,11 +323,22 @@ estimate.
      - 0
      - 35,535
      - 391.8 × 261.9
+   * - `24 <24_last_eco_two_steps.rst>`_
+     - speke_det
+     - 6
+     - run 23's swap stage, last ECO in two steps (hold on the last clock route): whole sign-off (PASS, recorded)
+     - +2.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 35,592
+     - 391.8 × 261.9
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
 routed levels ``det_tile_routed.png`` and ``speke_det_routed.png`` (runs
-21 and 22). ``det_tile_signoff.txt`` and
+21 and 24). ``det_tile_signoff.txt`` and
 ``speke_det_signoff.txt`` hold the summary lines of the last whole
 sign-off run of each level, and ``speke_det_flat_timing.txt`` an excerpt
-of the flat timing of run 22.
+of the flat timing of run 24.
