@@ -69,7 +69,8 @@ recorded run on the same tile GDS: 29 checks passed and ``record`` failed
 on the figures of run 22's build (wire length 508,677 um against 528,670,
 excepted endpoints 1,452 against 1,458). Run again with ``--record``, it
 ends ``SIGNOFF PASS speke_det: 29 passed`` and wrote the top's rows of
-``signoff.csv`` (``runs/speke_det_signoff.txt``).
+``signoff.csv``. The make signoff below compared its record with them
+(``runs/speke_det_signoff.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,36 @@ ends ``SIGNOFF PASS speke_det: 29 passed`` and wrote the top's rows of
    * - Routing, DRC, LVS
      - clean
      - clean
+
+make signoff
+------------
+
+``make signoff`` (``THREADS=8``, ``scripts/signoff_all.sh``) on the flow of
+f52287b over this build, after the top's rows were recorded: make found
+both levels up to date (it writes the hand-off constraints again), and
+every step passed but the clock tree.
+
+.. code-block:: text
+
+   PASS  det_tile build (1 s)
+   PASS  speke_det build (133 s)
+   PASS  det_tile signoff (361 s)
+   PASS  speke_det signoff (1811 s)
+   PASS  det_tile floorplan and scan (4 s)
+   PASS  speke_det floorplan and scan (11 s)
+   PASS  det_tile SLVT share (1 s)
+   PASS  speke_det SLVT share (5 s)
+   PASS  scan shift (523 s)
+   PASS  four-state reset (13 s)
+   FAIL  clock tree (211 s), see build/signoff_all/clock_tree.log
+   PASS  flat timing (240 s)
+   1 failed
+
+The tile: ``SIGNOFF PASS det_tile: 28 passed`` (setup +10.0 ps, hold
++8.2 ps, record compared). The top: ``SIGNOFF PASS speke_det: 30 passed``,
+its record compared with the rows of the run above. SLVT share 21.9% in
+the tile and 13.6% at the top; 60 chains traced and shifted; the
+four-state reset check passes.
 
 Own checks on this build
 ------------------------
