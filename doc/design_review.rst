@@ -345,5 +345,13 @@ Rows R14 to R18 come from a second reading of the plan.
        tile's own spread. It passes at TT (92.6 ps) and FF (72.5 ps).
        In run 21a it reads 124.5 ps at SS and 100.6 ps at TT, and passes
        at FF (90.8 ps).
+       Run 26 took on the fuse path: Yosys's Booth multiplier and adder
+       trees made it about 200 and 58 ps slower, and the multiply-add
+       over two steps (RTL, one cycle more of fuse latency, on the
+       ``fuse-split`` branch) let the tile close without the two buffers
+       (+11.9 ps at SS, tile signed off but for its record) and cut its
+       flop spread at SS from 117.1 to 47.7 ps. The top is not yet built
+       on that tile, so main still fails the target.
      - Run 16 (clock arrivals in the routed tile at SS);
-       ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a).
+       ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a);
+       ``scripts/tile_clock_spread.tcl`` on the tiles of runs 25 and 26.

@@ -334,6 +334,17 @@ estimate.
      - 0
      - 35,592
      - 391.8 × 261.9
+   * - `26 <26_fuse_two_steps.rst>`_
+     - det_tile
+     - 6
+     - fuse multiply-add in two steps (``fuse-split`` branch), no fuse useful skew: GDS, views, whole sign-off (record only fails)
+     - +11.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 28,160
+     - 86.4 × 83.7
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
