@@ -38,33 +38,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Useful skew in the tile
-# The fuse products close a 30-gate multiply and round, while the paths
-# that leave them have about 75 ps to spare, so their leaf clocks wait
-# behind two more buffers. The fuse unit's own results (r, n, sn and f)
-# close the multiply from operand_a and operand_b and were clocked 25 ps
-# before their operands (run 07, -37.1 ps), while the paths that leave
-# them have over 250 ps to spare, so their leaves wait behind two buffers
-# as well.
-if {$level eq "det_tile"} {
-  set leaves {}
-  set sinks [get_pins {fuse_m_*/CLK fuse_f*/CLK u_fuse_unit.r_i*/CLK u_fuse_unit.r_q*/CLK u_fuse_unit.n_i*/CLK u_fuse_unit.n_q*/CLK u_fuse_unit.sn*/CLK}]
-  foreach pin $sinks {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-  }
-  set count 0
-  dict for {net pins} $leaves {
-    foreach stage {0 1} {
-      set name eco_skew_$count
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
-        -buffer_name $name -net_name ${name}_clk
-      incr count
-      set net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
-    }
-  }
-  puts "Useful skew: $count buffers on [dict size $leaves] leaf nets of the fuse products and results"
-}
-
 # Repair on extracted parasitics
 # Slew, load and fanout first. Every wire is routed again below, which
 # moved tile slacks by up to 8 ps either way (run 12), so setup is
@@ -72,11 +45,12 @@ if {$level eq "det_tile"} {
 repair_design
 repair_timing -setup -setup_margin 10
 
-# Second round of useful skew in the tile
+# Useful skew in the tile
 # After the repair, a flop still within the margin while every path that
-# leaves it has at least 40 ps to spare waits behind one more small
-# buffer, about 15 ps at SS (run 10 ended at -6.0 ps at sign-off on the
-# fuse products, whose outgoing paths had 20 ps and more).
+# leaves it has at least 40 ps to spare waits behind one small buffer,
+# about 15 ps at SS. The fuse unit's multiply-add takes two steps, so its
+# results no longer wait behind two more buffers each, which had spread
+# the tile's flops over 128 ps at SS.
 if {$level eq "det_tile"} {
   # A new path search frees the paths of the last one, so the endpoints
   # are taken by name first
@@ -107,7 +81,7 @@ if {$level eq "det_tile"} {
       -buffer_name $name -net_name ${name}_clk
     incr count
   }
-  puts "Useful skew, second round: $count flops behind one more buffer"
+  puts "Useful skew: $count flops behind one more buffer"
   repair_timing -setup -setup_margin 10
 }
 repair_timing -hold -hold_margin 10

@@ -2,11 +2,15 @@
 //
 // It turns the accumulated back-projection of a slot into the Gaussian
 // estimate and fuses it with the prior, giving the message (m, f). The work
-// runs over twelve steps on one reciprocal and one multiply-add. Operands are
-// registered one step ahead of the multiply-add, and each result goes
-// straight to its own register, so a step holds one multiply and one short
-// add. The unit takes a new request once its done pulse is out, so at most
-// one every 13 cycles.
+// runs over thirteen steps on one reciprocal and one multiply-add. Operands
+// are registered one step ahead of the multiply-add, which takes two steps:
+// the first forms the products of operand_a with the low and the high byte
+// of operand_b (the addend joins the low one), and the second adds them and
+// rounds and saturates into the result's own register. So a result is
+// registered two steps after its operands, and a step holds half a multiply
+// or one add and saturation. The unit takes a new request once its done
+// pulse is out, so at most one every 14 cycles, within the slot interval of
+// 16 cycles.
 module fuse_unit
   import speke_pkg::*;
 (
@@ -41,7 +45,7 @@ module fuse_unit
   output logic        [11:0]   f
 );
 
-  localparam int LAST_STEP = 12;
+  localparam int LAST_STEP = 13;
 
   logic [3:0]         step;
   logic               request_clock;
@@ -61,6 +65,9 @@ module fuse_unit
   logic signed [23:0] operand_a;
   logic        [15:0] operand_b;
   logic signed [26:0] addend;
+  logic               partial_clock;
+  logic signed [32:0] partial_low;
+  logic signed [32:0] partial_high;
   logic signed [40:0] product;
   logic               r_i_clock;
   logic               r_q_clock;
@@ -185,7 +192,9 @@ module fuse_unit
 
   // Operands for the next step. Each rounding constant, and any term added
   // after the rounding, is folded into the addend at the weight of the
-  // product.
+  // product. A result is registered two steps after its operands and read
+  // from the third step on: r at step 4 (read at 7), mu s at 6 (read at 7),
+  // sn at 8 (read at 9), n at 9 (read at 10).
   always_comb begin
     operand_a_next = '0;
     operand_b_next = '0;
@@ -202,19 +211,19 @@ module fuse_unit
         addend_next = (27'(estimate_q) <<< 12) + 27'sd2048;
       end
       4'd4: begin
-        operand_a_next = 24'(s);
-        operand_b_next = 16'(prior_variance);
-        addend_next = 27'sd1024;
-      end
-      4'd5: begin
         operand_a_next = 24'(mean_i);
         operand_b_next = s;
         addend_next = 27'sd8192;
       end
-      4'd6: begin
+      4'd5: begin
         operand_a_next = 24'(mean_q);
         operand_b_next = s;
         addend_next = 27'sd8192;
+      end
+      4'd6: begin
+        operand_a_next = 24'(s);
+        operand_b_next = 16'(prior_variance);
+        addend_next = 27'sd1024;
       end
       4'd7: begin
         operand_a_next = 24'(r_i);
@@ -259,20 +268,33 @@ module fuse_unit
     addend <= addend_next;
   end
 
-  // multiply-add
-  assign product = operand_a * $signed({1'b0, operand_b}) + 41'(addend);
+  // Multiply-add over two steps. With b = 256 b_high + b_low,
+  // a b + addend = (a b_low + addend) + 256 a b_high, exact in 41 bits.
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (step >= 4'd3 && step <= 4'd12),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    partial_low <= 33'(operand_a) * $signed({25'd0, operand_b[7:0]}) + 33'(addend);
+    partial_high <= 33'(operand_a) * $signed({25'd0, operand_b[15:8]});
+  end
+
+  assign product = 41'(partial_low) + (41'(partial_high) <<< 8);
 
   // results, one register each
-  clock_gate u_r_i_gate (.clk(clk), .enable(step == 4'd3), .test_enable(scan_en), .gated_clk(r_i_clock));
-  clock_gate u_r_q_gate (.clk(clk), .enable(step == 4'd4), .test_enable(scan_en), .gated_clk(r_q_clock));
-  clock_gate u_sn_gate (.clk(clk), .enable(step == 4'd5), .test_enable(scan_en), .gated_clk(sn_clock));
+  clock_gate u_r_i_gate (.clk(clk), .enable(step == 4'd4), .test_enable(scan_en), .gated_clk(r_i_clock));
+  clock_gate u_r_q_gate (.clk(clk), .enable(step == 4'd5), .test_enable(scan_en), .gated_clk(r_q_clock));
   clock_gate u_mu_s_i_gate (.clk(clk), .enable(step == 4'd6), .test_enable(scan_en), .gated_clk(mu_s_i_clock));
   clock_gate u_mu_s_q_gate (.clk(clk), .enable(step == 4'd7), .test_enable(scan_en), .gated_clk(mu_s_q_clock));
-  clock_gate u_n_i_gate (.clk(clk), .enable(step == 4'd8), .test_enable(scan_en), .gated_clk(n_i_clock));
-  clock_gate u_n_q_gate (.clk(clk), .enable(step == 4'd9), .test_enable(scan_en), .gated_clk(n_q_clock));
-  clock_gate u_f_gate (.clk(clk), .enable(step == 4'd10), .test_enable(scan_en), .gated_clk(f_clock));
-  clock_gate u_m_i_gate (.clk(clk), .enable(step == 4'd11), .test_enable(scan_en), .gated_clk(m_i_clock));
-  clock_gate u_m_q_gate (.clk(clk), .enable(step == 4'd12), .test_enable(scan_en), .gated_clk(m_q_clock));
+  clock_gate u_sn_gate (.clk(clk), .enable(step == 4'd8), .test_enable(scan_en), .gated_clk(sn_clock));
+  clock_gate u_n_i_gate (.clk(clk), .enable(step == 4'd9), .test_enable(scan_en), .gated_clk(n_i_clock));
+  clock_gate u_n_q_gate (.clk(clk), .enable(step == 4'd10), .test_enable(scan_en), .gated_clk(n_q_clock));
+  clock_gate u_f_gate (.clk(clk), .enable(step == 4'd11), .test_enable(scan_en), .gated_clk(f_clock));
+  clock_gate u_m_i_gate (.clk(clk), .enable(step == 4'd12), .test_enable(scan_en), .gated_clk(m_i_clock));
+  clock_gate u_m_q_gate (.clk(clk), .enable(step == 4'd13), .test_enable(scan_en), .gated_clk(m_q_clock));
 
   // r = sat(x + rnd(a s, 12), 14)
   always_ff @(posedge r_i_clock) begin
