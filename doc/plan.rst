@@ -296,12 +296,14 @@ Global routing repairs only slew, load and, in the tile, hold.
 Setup is repaired to a 10 ps margin, since the second route moves slacks
 by several ps either way.
 
-The tile's fuse unit closes a 30-gate multiply and round in one cycle.
-Its product and result registers (``fuse_m``, ``r``, ``n``, ``sn`` and
-``fuse_f``) take the slack of the paths that leave them, which have 250 ps
-and more to spare: their leaf clocks wait behind two BUFx4, and after the
-repair each flop still within the margin waits behind one more BUFx2 if
-its own outgoing paths keep 40 ps.
+The tile's fuse unit takes its multiply-add in two steps: the products of
+``operand_a`` with the low and the high byte of ``operand_b`` are
+registered, and the next step adds them, rounds and saturates. In one
+step it had closed only with its result registers clocked behind two more
+BUFx4 each, which spread the tile's flops over 117 to 128 ps at SS and
+kept the flat skew over its target (R28).
+After the repair each flop still within the margin waits behind one
+BUFx2 if its own outgoing paths keep 40 ps.
 
 Last, a metal-neutral stage (``flow/eco_swap.tcl`` and
 ``flow/eco_swap_apply.tcl``) moves logic cells on paths within 10 ps of

@@ -124,10 +124,10 @@ proc worst_offset {offsets} {
   }
   return $worst
 }
-# The clock buffers above a register, nearest first
-proc clock_drivers {inst} {
+# The clock cells above a clock input, nearest first
+proc clock_drivers_from {iterm} {
   set drivers {}
-  set net [[$inst findITerm CLK] getNet]
+  set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -142,6 +142,10 @@ proc clock_drivers {inst} {
     set net [$input getNet]
   }
   return $drivers
+}
+# The clock buffers above a register, nearest first
+proc clock_drivers {inst} {
+  return [clock_drivers_from [$inst findITerm CLK]]
 }
 
 set offsets [port_offsets]
@@ -300,24 +304,6 @@ proc ungated {inst} {
     }
   }
   return 1
-}
-proc clock_drivers_from {iterm} {
-  set drivers {}
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend drivers $inst
-    set input [clock_input $inst]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return $drivers
 }
 set leaves {}
 foreach inst [$block getInsts] {
