@@ -9,28 +9,30 @@ set block [ord::get_db_block]
 extract_stage 5_3_eco_before
 report_stage 5_3_eco_before
 
-# At the top, the first resize of repair_timing crashed in the global
-# router's callback (grt::GlobalRouter::addDirtyNet) on this database, so
-# the wires are taken off and the top is routed globally before repair.
-# The extracted parasitics stay with the timer until the repair ends.
+# The first resize of repair_timing crashed in the global router's
+# callback (grt::GlobalRouter::addDirtyNet) on the routed database, at the
+# top and, with the fuse multiply in two steps, in the tile too, so the
+# wires are taken off and the level is routed globally before repair.
+# Every wire is routed again below anyway. The extracted parasitics stay
+# with the timer until the repair ends.
+# The same layer reserves as the routing stage and the tree's balance.
+# The ECO's routes ran on the router's stock reserves (run 17), and its
+# second route left the spine's clock nets about twice as long as the
+# routing stage had (clknet_3_5__leaf_u_residual_unit.stage7_clk 74.6 um
+# after the routing stage, 155.6 um after the ECO), so the clock arrived
+# later after hold repair than during it.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.2
 if {$level ne "det_tile"} {
-  # The same layer reserves as the routing stage and the tree's balance.
-  # The ECO's routes ran on the router's stock reserves (run 17), and its
-  # second route left the spine's clock nets about twice as long as the
-  # routing stage had (clknet_3_5__leaf_u_residual_unit.stage7_clk 74.6 um
-  # after the routing stage, 155.6 um after the ECO), so the clock arrived
-  # later after hold repair than during it.
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M5 0.2
   set_global_routing_layer_adjustment M6-M7 0.15
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -congestion_iterations 50
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 50
 
 # Masters and places before the changes
 set before {}
