@@ -152,13 +152,53 @@ figures are not those of runs/signoff.csv.
    figures: ... setup_slack_ns=0.011888 hold_slack_ns=0.009346 ...
    SIGNOFF FAIL det_tile (not signed off): 27 passed; failed: record
 
+The top on the new tile
+-----------------------
+
+The branch's top was built from its sources on the new tile (``make
+LEVEL=speke_det final handoff``, 6 threads, in the same clone) up to its
+routing stage; its ECO input extraction (``5_3_eco_before.spef``) and a
+netlist written from ``5_2_route.odb`` were read by
+``scripts/clock_tree.sh``, and so were those of run 25's top at the same
+stage (one-step tile, the flow of run 24):
+
+.. list-table:: Flat clock tree of the routed top before its ECO stages
+   :header-rows: 1
+
+   * - Figure (limit)
+     - Run 25
+     - Run 26
+   * - skew SS / TT / FF (100 ps)
+     - 126.9 / 92.7 / 72.7
+     - 86.3 / 64.6 / 57.2
+   * - insertion at SS (595 ps)
+     - 549.8 (a tile's ``n_q``)
+     - 468.2 (a tile's denoiser ``p_q``)
+   * - port registers on ``clk`` SS / TT / FF (45 ps)
+     - 48.7 / 47.2 / 47.0
+     - 53.5 / 39.7 / 30.9
+
+.. code-block:: text
+
+   PASS  ss insertion: 468.2 at u_tile_6/u_qam_denoiser.p_q[9]$_DFF_P_/CLK, limit 595
+   PASS  ss skew: 86.3 from u_residual_unit.g_bypass[1].entry_q[2]$_DFF_P_/CLK, limit 100
+   FAIL  ss port registers on clk: 53.5 from the mean 436.7 at u_chn_feeder.g_entry[0].beat_q[15]$_DFF_P_/CLK (453 registers), limit 45
+
+The port registers are balanced by the top's last ECO, which took them
+from 48.7 to 34.9 ps at SS in run 24; the stages from the ECO on had not
+run when this record was written. The skew now passes at every corner
+with 13.7 ps to spare at SS, and the spine's flops (381.9 to 455.6 ps at
+SS) are earlier than the tile's (410.6 to 468.2 ps): the top's tree still
+aims at the mean insertion of the tile's views.
+
 What this leaves
 ----------------
 
-The tile's spread at SS falls from 117.1 to 47.7 ps, and its latest flop
-from 317.1 to 239.9 ps, which should bring the flat skew of both levels
-within the spine's own spread of about 70 ps. That is not measured yet:
-the top must be built again on this tile (about three and a half hours
-at 8 threads) and both levels signed off, and this run did not do so on
-main. Main keeps the tile of run 25 until a ``make signoff`` from an empty
-build on the merged change gives its figures.
+The change is merged into main (ca69288). The flat skew at the routed
+stage now passes, but the top's ECO stages, its sign-off and the project's
+checks have not run on this tile, and the tile's record in
+``runs/signoff.csv`` is that of the one-step tile, so the tile's own
+sign-off fails its record check until ``make signoff`` from an empty build
+gives the new figures and they are recorded. Until then the figures of
+the README's table come from runs 21 and 24 (f52287b), and the pending
+row for the clock tree stays.

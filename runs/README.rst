@@ -334,6 +334,28 @@ estimate.
      - 0
      - 35,592
      - 391.8 × 261.9
+   * - `25 <25_new_machine.rst>`_
+     - det_tile
+     - 6
+     - ``make signoff`` from an empty build on a new machine, tile built (finish stage)
+     - +10.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 31,703
+     - 86.4 × 83.7
+   * - `25 <25_new_machine.rst>`_
+     - speke_det
+     - 6
+     - same run, top routed, stopped in its ECO stage
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not counted
+     - 391.8 × 261.9
    * - `26 <26_fuse_two_steps.rst>`_
      - det_tile
      - 6
