@@ -347,11 +347,14 @@ Rows R14 to R18 come from a second reading of the plan.
        at FF (90.8 ps).
        Run 26 took on the fuse path: Yosys's Booth multiplier and adder
        trees made it about 200 and 58 ps slower, and the multiply-add
-       over two steps (RTL, one cycle more of fuse latency, on the
-       ``fuse-split`` branch) let the tile close without the two buffers
-       (+11.9 ps at SS, tile signed off but for its record) and cut its
-       flop spread at SS from 117.1 to 47.7 ps. The top is not yet built
-       on that tile, so main still fails the target.
+       over two steps (RTL, one cycle more of fuse latency, merged in
+       ca69288) let the tile close without the two buffers (+11.9 ps at
+       SS, tile signed off but for its record) and cut its flop spread
+       at SS from 117.1 to 47.7 ps. The top on that tile, at its routing
+       stage, reads 86.3 / 64.6 / 57.2 ps at SS / TT / FF (run 25's top at
+       the same stage: 126.9 / 92.7 / 72.7 ps). Its ECO stages and
+       sign-off have not run, so the target stays open in
+       ``signoff/pending`` with run 24's figures.
      - Run 16 (clock arrivals in the routed tile at SS);
        ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a);
        ``scripts/tile_clock_spread.tcl`` on the tiles of runs 25 and 26.
