@@ -367,6 +367,17 @@ estimate.
      - 0
      - 28,160
      - 86.4 × 83.7
+   * - `27 <27_make_signoff.rst>`_
+     - det_tile
+     - 6
+     - ``make signoff`` from an empty build on a79458b: GDS, views, whole sign-off (SIGNOFF PASS, recorded); utilization 53.5%
+     - +11.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 28,160
+     - 86.4 × 83.7
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
