@@ -384,5 +384,5 @@ The layout pictures of the latest placement of each level are
 routed levels ``det_tile_routed.png`` and ``speke_det_routed.png`` (runs
 21 and 24). ``det_tile_signoff.txt`` and
 ``speke_det_signoff.txt`` hold the summary lines of the last whole
-sign-off run of each level (run 24), and ``speke_det_flat_timing.txt`` an excerpt
+sign-off run of each level (the tile: run 27; the top: run 24), and ``speke_det_flat_timing.txt`` an excerpt
 of the flat timing of run 24.
