@@ -521,43 +521,48 @@ derives its sizes.
 Outline from the routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first routed tile (run 05, commit 17b3a8f) holds 4,010 um² of
+The first routed tile (run 05, commit 17b3a8f) held 4,010 um² of
 standard cells and taps, fill excluded, in a core of 7,113 um², which is
-56.4%.
-At the planned 58% the same cells need a core of 6,913 um².
-With the block kept at 1.5:1, 8 um channels between tiles, 10 um side
-margins, a 92 um spine and a 1.08 um edge around each core, that gives
-the outline below.
+56.4%; at 58% those cells needed 6,913 um², which set the first outline
+(a tile core of 84.55 × 81.77 um and a block of 393.0 × 262.0 um at
+1.50:1, the goals on the die areas).
+
+The fuse unit's multiply-add over two steps (run 26) took the routed
+tile to 3,675.8 um² of standard cells, taps and end caps, fill excluded
+(run 27), 53.5% of that core. At 58% the same cells need a core of
+6,337.6 um², which is now the outline; the core keeps the first one's
+shape. With the block at about 1.5:1, 8 um channels between tiles, 10 um
+side margins, a 92 um spine and a 1.08 um edge around each core, that
+gives the sizes below. Widths step by 0.432 um and heights by two rows,
+rounded down.
 
 .. list-table::
    :header-rows: 1
 
    * - Size
-     - At 58% of the routed tile
-     - As built (runs 05 and 07)
+     - At 58% of the routed tile (run 27)
+     - First outline (run 05's tile)
    * - Tile core
+     - 80.95 × 78.29 um (built 80.78 × 77.76 um)
      - 84.55 × 81.77 um
-     - 85.54 × 83.16 um
    * - Tile die
-     - 86.71 × 83.93 um
-     - 87.70 × 85.32 um
+     - 82.94 × 79.92 um as built (6,628.9 um²)
+     - 86.40 × 83.70 um as built (7,231.7 um²)
    * - Channels between tiles
-     - 8.0 um
+     - 7.8 to 8.2 um
      - 7.8 to 8.2 um
    * - Spine height
      - 92.0 um
      - 92.0 um
    * - Block
-     - 393.0 × 262.0 um (1.50:1)
-     - 397.0 × 265.1 um (1.50:1)
+     - 378.0 × 254.3 um (1.49:1) as built
+     - 391.8 × 261.9 um (1.50:1) as built
    * - Die area
-     - 102,970 um²
-     - 105,245 um²
+     - 96,140 um²
+     - 102,619 um²
 
-The built outline is 2.2% larger than the derived one, because the
-floorplan's factor for scan, taps, the tree and repair (1.30) came out
-slightly high. The layout keeps the built outline, which also leaves the
-tile's setup repair some room.
+Both stay inside the goals on the die areas (at most 7,280 um² for the
+tile and 103,000 um² for the block).
 
 RTL freeze
 ~~~~~~~~~~

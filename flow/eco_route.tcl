@@ -34,10 +34,20 @@ proc eco_route {before label drc_name} {
 
   # New global routes for every net on a new, resized or moved cell
   set changed 0
+  set new_cells 0
+  set resized 0
+  set moved 0
   set nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+      incr new_cells
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      incr resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      incr moved
+    } else {
       continue
     }
     incr changed
@@ -54,7 +64,7 @@ proc eco_route {before label drc_name} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "$label: $changed new, resized or moved cells, [dict size $nets] nets with new global routes"
+  puts "$label: $changed new, resized or moved cells ($new_cells new, $resized resized, $moved moved), [dict size $nets] nets with new global routes"
   global_route -end_incremental
 
   # The detailed router stopped on untouched nets when their wires were

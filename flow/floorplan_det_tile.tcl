@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Outline
 # The core is the specification's outline (Outline from the routed tile):
-# the routed tile's cells at 58% need at most 84.55 x 81.77 um, with a
+# the routed tile's cells at 58% need at most 80.95 x 78.29 um, with a
 # 1.08 um edge all round. Widths step by 0.432 um, a whole number of
 # sites and of M5 tracks, and heights by two rows, so both are rounded
 # down to stay inside the outline.
