@@ -76,14 +76,37 @@ if {$level eq "det_tile"} {
     }
   }
 
+  # A flop that would come later than every flop of the tree widens the
+  # flat skew over both levels (review R28; run 27's tile on the smaller
+  # outline: 55 flops, spread 68.8 ps at SS against 47.7), so only a flop
+  # whose clock comes at least one buffer before the tile's latest gets one
+  sta::find_timing_cmd 1
+  set latest -1e9
+  set arrival {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    dict set arrival [get_full_name $pin] $time
+    set latest [expr {max($latest, $time)}]
+  }
+  set skew_buffer_ps 20.0
+  set kept 0
   set count 0
   foreach pin [lsort -unique $late] {
+    if {[dict get $arrival $pin] + $skew_buffer_ps > $latest} {
+      incr kept
+      continue
+    }
     set name eco_skew_late_$count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
       -buffer_name $name -net_name ${name}_clk
     incr count
   }
-  puts "Useful skew: $count flops behind one more buffer"
+  puts [format "Useful skew: %d flops behind one more buffer, %d left as they are within %.0f ps of the latest clock (%.1f ps)" \
+    $count $kept $skew_buffer_ps $latest]
   repair_timing -setup -setup_margin 10
 }
 repair_timing -hold -hold_margin 10
