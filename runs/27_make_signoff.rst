@@ -140,4 +140,37 @@ flops wait behind the ECO's useful-skew buffer, and the latest of them
 top on run 26's tile read a flat skew of 86.3 ps at SS with 13.7 ps to
 spare, so this spread would likely take it over 100 ps. The ECO's useful
 skew is therefore now bounded: a flop whose clock comes within 20 ps (one
-buffer) of the tile's latest clock keeps its clock.
+buffer) of the tile's latest clock keeps its clock (``flow/eco.tcl``).
+
+The same clone then ran the tile again from its ECO stage with that
+bound, at 8 threads: the latest clock read 255.1 ps (late, at SS) before
+the buffers, 26 of the 55 candidates got one and 29 kept their clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derived outline, unbounded skew
+     - Derived outline, bounded skew
+   * - repair after the skew, estimated (SS)
+     - not kept
+     - −12.6 ps (``new_estimate_i[0]``); 74 hold buffers
+   * - setup / hold at the swap stage (SS / FF)
+     - +10.7 / +7.5 ps
+     - +11.6 / +7.4 ps (270 cells to SLVT)
+   * - flop clock spread SS / TT / FF
+     - 68.8 / 49.2 / 37.7 ps
+     - 50.0 / 37.0 / 31.1 ps
+   * - utilization, SLVT share, detailed route
+     - 58.0%, 18.0%, 0 violations
+     - 58.0%, 18.4%, 0 violations
+
+Both changes are merged into main (ca3f68f), and ``make signoff``
+(``THREADS=8``) from an empty build on ca3f68f started at 06:34 as run
+28. The tile's rows in ``runs/signoff.csv`` are run 27's, of the first
+outline, so the new tile's sign-off fails its record check until its
+figures are recorded.
+
+The clone's ``flow/eco_route.tcl`` now also prints the new, resized and
+moved cells of each ECO route apart, for the hold step's count (770
+changed cells for 172 buffers in run 24) that is still not traced.

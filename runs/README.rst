@@ -378,6 +378,28 @@ estimate.
      - 0
      - 28,160
      - 86.4 × 83.7
+   * - `27 <27_make_signoff.rst>`_
+     - speke_det
+     - 6
+     - same run, top stopped in the first step of its last ECO (05:56)
+     - −31.0 (swap stage)
+     - not read
+     - −41.5 (swap stage)
+     - not read
+     - not read
+     - not counted
+     - 391.8 × 261.9
+   * - `27 <27_make_signoff.rst>`_
+     - det_tile
+     - 6
+     - outline derived again at 58%, useful skew bounded (trial in a clone, 4 threads to the route, 8 from the ECO): GDS and views, utilization 58.0%
+     - +11.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 27,858
+     - 82.9 × 79.9
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
