@@ -355,6 +355,13 @@ Rows R14 to R18 come from a second reading of the plan.
        the same stage: 126.9 / 92.7 / 72.7 ps). Its ECO stages and
        sign-off have not run, so the target stays open in
        ``signoff/pending`` with run 24's figures.
+       On the outline derived again at 58% (run 27) the ECO's useful
+       skew put 55 flops behind a buffer and spread the tile's flops
+       over 68.8 ps at SS; it is now bounded, so that no flop gets a
+       buffer within 20 ps of the tile's latest clock, which gave 50.0 ps
+       with the tile closed (+11.6 ps). The top on that tile has not yet
+       been built.
      - Run 16 (clock arrivals in the routed tile at SS);
        ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a);
-       ``scripts/tile_clock_spread.tcl`` on the tiles of runs 25 and 26.
+       ``scripts/tile_clock_spread.tcl`` on the tiles of runs 25, 26
+       and 27.
