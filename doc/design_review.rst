@@ -365,3 +365,19 @@ Rows R14 to R18 come from a second reading of the plan.
        ``scripts/clock_tree.sh`` at the top (runs 19, 20 and 21a);
        ``scripts/tile_clock_spread.tcl`` on the tiles of runs 25, 26
        and 27.
+   * - R29
+     - The tile no longer fills its outline. The fuse unit's two-step
+       multiply-add took the routed tile's cells from 3,946.2 to
+       3,644.9 um² (run 27), so the core sized from run 05's tile holds
+       them at 53.5%, under the requirements' 58% and the check's band of
+       56 to 60%.
+     - serious
+     - Mended in ca3f68f, not yet signed off. ``flow/outline.tcl`` sizes
+       the core from run 27's routed tile at 58%, at the first outline's
+       shape: a tile die of 82.94 × 79.92 um and a block of 378.0 ×
+       254.3 um (1.49:1), both inside the goals on the die areas. A trial
+       tile reads 58.0% and closes (+11.6 ps setup, +7.4 ps hold). The
+       row ``utilization`` stays in ``signoff/pending`` until ``make
+       signoff`` on ca3f68f (run 28) has passed.
+     - Run 27 (``scripts/check_floorplan`` on the routed tile of both
+       outlines; the top's floorplan on the new tile's abstract).
