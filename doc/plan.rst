@@ -30,7 +30,10 @@ In run 02 the synthesized tile had 3,162 um² of cells, which gives a die of
 87.7 × 85.3 um, and the placed tile filled 52% of its core before the tree
 and hold buffers.
 Whether the factor lands at 58% after routing is shown only by the routed
-tile, and the outline is set from that.
+tile, and the outline is set from that: first from run 05's tile (a die of
+86.4 × 83.7 um as built), and again from run 27's, whose two-step fuse
+unit needs 7.6% less cell area (a die of 82.94 × 79.92 um, a block of
+378.0 × 254.3 um; the specification, Outline from the routed tile).
 
 Top
 ---
@@ -303,7 +306,10 @@ step it had closed only with its result registers clocked behind two more
 BUFx4 each, which spread the tile's flops over 117 to 128 ps at SS and
 kept the flat skew over its target (R28).
 After the repair each flop still within the margin waits behind one
-BUFx2 if its own outgoing paths keep 40 ps.
+BUFx2 if its own outgoing paths keep 40 ps, and if its clock comes at
+least 20 ps (one such buffer) before the tile's latest clock, so that the
+buffers do not widen the tile's spread (run 27: 26 flops, spread 50.0 ps
+at SS, against 55 flops and 68.8 ps without the bound).
 
 Last, a metal-neutral stage (``flow/eco_swap.tcl`` and
 ``flow/eco_swap_apply.tcl``) moves logic cells on paths within 10 ps of
