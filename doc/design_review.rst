@@ -372,12 +372,14 @@ Rows R14 to R18 come from a second reading of the plan.
        them at 53.5%, under the requirements' 58% and the check's band of
        56 to 60%.
      - serious
-     - Mended in ca3f68f, not yet signed off. ``flow/outline.tcl`` sizes
+     - Mended in ca3f68f at the tile. ``flow/outline.tcl`` sizes
        the core from run 27's routed tile at 58%, at the first outline's
        shape: a tile die of 82.94 × 79.92 um and a block of 378.0 ×
        254.3 um (1.49:1), both inside the goals on the die areas. A trial
-       tile reads 58.0% and closes (+11.6 ps setup, +7.4 ps hold). The
-       row ``utilization`` stays in ``signoff/pending`` until ``make
-       signoff`` on ca3f68f (run 28) has passed.
+       tile reads 58.0% and closes (+11.6 ps setup, +7.4 ps hold). Run
+       28's tile (``make signoff`` from an empty build on ca3f68f) reads
+       58.0% and signs off (+11.6 ps setup, +8.8 ps hold), so the pending
+       row is removed; the top on it is not yet built.
      - Run 27 (``scripts/check_floorplan`` on the routed tile of both
-       outlines; the top's floorplan on the new tile's abstract).
+       outlines; the top's floorplan on the new tile's abstract); run 28
+       (the tile's sign-off and ``scripts/check_floorplan``).

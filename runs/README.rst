@@ -400,11 +400,34 @@ estimate.
      - 0
      - 27,858
      - 82.9 × 79.9
+   * - `28 <28_derived_outline.rst>`_
+     - det_tile
+     - 6
+     - ``make signoff`` from an empty build on ca3f68f (derived outline): GDS, views, whole sign-off (SIGNOFF PASS, recorded); utilization 58.0%
+     - +11.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 27,858
+     - 82.9 × 79.9
+   * - `28 <28_derived_outline.rst>`_
+     - speke_det
+     - 6
+     - same run, top in placement at the session's end
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not counted
+     - 378.0 × 254.3
 
 The layout pictures of the latest placement of each level are
-``det_tile_place.png`` and ``speke_det_place.png`` (run 21), and of the
-routed levels ``det_tile_routed.png`` and ``speke_det_routed.png`` (runs
-21 and 24). ``det_tile_signoff.txt`` and
-``speke_det_signoff.txt`` hold the summary lines of the last whole
-sign-off run of each level (the tile: run 27; the top: run 24), and ``speke_det_flat_timing.txt`` an excerpt
-of the flat timing of run 24.
+``det_tile_place.png`` (run 28, the derived outline) and
+``speke_det_place.png`` (run 21), and of the routed levels
+``det_tile_routed.png`` (run 28) and ``speke_det_routed.png`` (run 24).
+``det_tile_signoff.txt`` and ``speke_det_signoff.txt`` hold the summary
+lines of the last whole sign-off run of each level (the tile: run 28; the
+top: run 24), and ``speke_det_flat_timing.txt`` an excerpt of the flat
+timing of run 24.

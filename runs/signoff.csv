@@ -1,18 +1,18 @@
 name,figure,value
 det_tile,bench_cycles,10274
 det_tile,bench_cycles_per_re,64
-det_tile,cell_area_um2,3644.85
-det_tile,core_area_um2,6868.93
-det_tile,die_area_um2,7231.68
+det_tile,cell_area_um2,3615.78
+det_tile,core_area_um2,6281.76
+det_tile,die_area_um2,6628.88
 det_tile,excepted_endpoints,0
 det_tile,exceptions,2
-det_tile,hold_slack_ns,0.009346
+det_tile,hold_slack_ns,0.008751
 det_tile,period_ns,0.9042
-det_tile,power_mw,8.39486
-det_tile,setup_slack_ns,0.011888
+det_tile,power_mw,8.34311
+det_tile,setup_slack_ns,0.011641
 det_tile,synth_cells,25070
 det_tile,timed_endpoints,9344
-det_tile,wire_length_um,91739.7
+det_tile,wire_length_um,89582.1
 speke_det,bench_cycles,10271
 speke_det,bench_cycles_per_re,64
 speke_det,cell_area_um2,5048.92

@@ -1,0 +1,56 @@
+Run 28: make signoff from an empty build on the derived outline
+================================================================
+
+``make signoff`` (``THREADS=8``, ``scripts/signoff_all.sh``) started at
+06:34 on ca3f68f with an empty ``build/``: the outline derived again from
+run 27's tile at 58%, and the tile's useful skew bounded by its latest
+clock (run 27).
+
+The tile
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - build, synthesis to views (54 minutes, 06:34 to 07:28)
+     - ECO input −22.8 ps at SS (extracted); latest clock 255.1 ps, 26
+       flops behind one more buffer and 29 kept; 873 hold buffers; swap
+       stage 270 cells to SLVT, +11.6 ps setup at SS, +7.4 ps hold at FF;
+       the same figures as run 27's trial of the branch in a clone
+   * - ``scripts/check_floorplan det_tile``
+     - FLOORPLAN CHECK PASS: utilization 58.0% of 6,282 um², 6 chains,
+       longest 377 flops
+   * - ``scripts/slvt_share.py``
+     - SLVT PASS, 18.4% (5,135 of 27,858)
+   * - ``scripts/tile_clock_spread.tcl``
+     - 50.0 / 37.0 / 31.1 ps at SS / TT / FF
+   * - ``scripts/cell_breakdown.sh``
+     - 27,858 placed cells without taps and end caps (28,869 with them,
+       3,645.3 um²; 25,070 synthesized, 3,102.2 um²): 26 skew buffers,
+       873 hold buffers
+   * - ``signoff run signoff/det_tile.toml -j 6 --record`` (own
+       ``--out``, beside the top's placement, 07:31 to 07:48)
+     - ``SIGNOFF PASS det_tile: 27 passed``; setup +11.6 ps at SS, hold
+       +8.8 ps; die 6,628.9 um², core 6,281.8 um², cell area 3,615.8 um²,
+       power 8.34 mW, wire length 89,582 um; its figures are now the
+       tile's rows of ``runs/signoff.csv``, so that the tile's sign-off in
+       this ``make signoff`` compares its record with them
+
+The tile on the derived outline signs off with the same margins as the
+first outline's (+11.9 / +9.3 ps in run 27) and passes the utilization
+check, so the pending row ``utilization`` is removed.
+
+The top
+-------
+
+The top's build started at 07:28 and was in its placement when this
+record was written. It cannot reach its routing, sign-off and checks
+before this session's end; the run goes on from its last finished stage
+in the next one. Its sign-off, the flat
+clock tree (review R28) and the project's checks on both levels are not
+yet run on this outline, and the pin-order file
+``doc/speke_det_pins.csv`` and the block's size in
+``doc/integration.rst`` still describe the first outline: both are
+written again from this run's routed top.
