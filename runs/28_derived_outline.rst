@@ -45,8 +45,11 @@ check, so the pending row ``utilization`` is removed.
 The top
 -------
 
-The top's build started at 07:28 and was in its placement when this
-record was written. It cannot reach its routing, sign-off and checks
+The top's build started at 07:28: floorplan 378.000 × 254.340 um
+(1.49:1), placement done at 07:43, clock stage at 07:58 with −16.7 ps
+setup at SS and +10.0 ps hold at FF in the flow's report (run 27's top
+at the same stage: +0.1 / +7.5 ps). It was in its global route when this
+record was last written. It cannot reach its routing, sign-off and checks
 before this session's end; the run goes on from its last finished stage
 in the next one. Its sign-off, the flat
 clock tree (review R28) and the project's checks on both levels are not
