@@ -383,3 +383,20 @@ Rows R14 to R18 come from a second reading of the plan.
      - Run 27 (``scripts/check_floorplan`` on the routed tile of both
        outlines; the top's floorplan on the new tile's abstract); run 28
        (the tile's sign-off and ``scripts/check_floorplan``).
+   * - R30
+     - The routed tile's picture shows its north-west corner empty while
+       the rest of the core is packed. In run 28 seven of 64 bins of
+       10.1 × 9.7 um hold under 20% cells, and the bins along the pin
+       edge hold up to 78%.
+     - minor
+     - Kept, with its reason written in the physical plan (Tile). The
+       placer packs to its target density of 0.65 above the 53.4% that
+       the placed cells fill, and leaves the free part away from the pins,
+       which all lie on the south edge. The global route has no overflow
+       on any layer (23.6% of the tracks used) and the tile closes with
+       +11.6 ps, so the cells are not spread. A density target at the
+       utilization is not tried.
+     - Run 19 (density by bin on run 16's tile); run 28
+       (``scripts/density_map.tcl`` on the placed and routed tile, in
+       ``runs/det_tile_density.txt``; the global route's congestion
+       report).

@@ -35,6 +35,22 @@ tile, and the outline is set from that: first from run 05's tile (a die of
 unit needs 7.6% less cell area (a die of 82.94 × 79.92 um, a block of
 378.0 × 254.3 um; the specification, Outline from the routed tile).
 
+The global placer packs the tile to a target density of 0.65, above the
+53.4% of the core that its cells fill after placement (run 28), so about
+a sixth of the core stays empty.
+It leaves that part where the fewest wires lead, which is the north-west
+corner, since every pin lies on the south edge.
+The clock stage, hold repair and the ECO then add their cells where the
+logic already is, up to 78% in the bins along the pin edge.
+We keep the clustering: the global route has no overflow on any layer
+(23.6% of the M2 to M5 tracks used, 45.8% on M2), and the tile closes
+with +11.6 ps of setup, whereas spreading the cells over the whole core
+would lengthen the fuse and pin paths that set that margin.
+A density target at the utilization is the change to try if the tile
+ever fails to route, judged at placement on the fuse paths and the pin
+edge's bins.
+``scripts/density_map.tcl`` prints the map.
+
 Top
 ---
 
@@ -56,7 +72,7 @@ From west to east it holds:
 
 The spine must clear the 84 um channel macros, so its height is the macro
 height plus the rows of standard cells above and below them.
-With the tile of run 02 the block is 397.0 × 265.1 um (1.50:1, 105,300 um²),
+With the tile of run 28 the block is 378.0 × 254.3 um (1.49:1, 96,140 um²),
 with channels of 7.8 to 8.2 um between tiles.
 The SRAM channels carry soft placement blockages, so that the placer does
 not fill them with unrelated logic.

@@ -42,6 +42,29 @@ The tile on the derived outline signs off with the same margins as the
 first outline's (+11.9 / +9.3 ps in run 27) and passes the utilization
 check, so the pending row ``utilization`` is removed.
 
+The tile's density
+------------------
+
+The routed tile's picture still leaves its north-west corner empty. The
+map by 10.1 × 9.7 um bin (``scripts/density_map.tcl``, whole output in
+``runs/det_tile_density.txt``) reads the same as run 16's in run 19:
+
+.. code-block:: text
+
+   placed (53.4% of the core)                  routed, fill and taps left out (57.6%)
+     0.0  0.0  9.6 51.2 46.9 45.5 51.0 19.2     0.0  0.0  9.6 51.2 47.6 49.1 54.6 22.2
+     0.0  9.2 22.1 63.1 63.5 58.0 57.7 52.1     0.0  9.4 22.1 64.0 66.7 59.4 62.1 57.7
+     0.7 45.3 57.5 64.8 64.4 59.9 66.0 57.7     0.7 46.9 60.7 71.2 71.3 62.1 77.1 64.9
+    ...                                         ...
+    62.1 69.7 65.3 66.9 66.6 66.4 65.1 64.7    69.2 73.3 71.2 75.6 74.0 77.9 78.1 75.9
+
+The placer fills each bin to about its target density of 0.65 and puts
+the sixth of the core that this leaves free farthest from the pins, all
+of which lie on the south edge. The global route reports no overflow on
+any layer (23.6% of the M2 to M5 tracks used, 45.8% on M2), so the
+clustering costs no routability, and the reason for keeping it is now
+written in the physical plan (review R30).
+
 The top
 -------
 
