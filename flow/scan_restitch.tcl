@@ -164,15 +164,29 @@ foreach bterm [$block getBTerms] {
   incr restitched
 }
 
-# Buffers of the old links that now drive nothing
+# Buffers of the old links that now drive nothing. A link through two
+# buffers frees the first only once the second is gone, and a buffer left
+# driving nothing stopped the detailed router (DRT-0222, run 28), so the
+# search repeats until it finds none.
 set removed 0
-foreach inst [lsort -unique $link_buffers] {
-  set net [[$inst findITerm Y] getNet]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+set names [lsort -unique [lmap inst $link_buffers {$inst getName}]]
+set found 1
+while {$found} {
+  set found 0
+  set kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    } else {
+      lappend kept $name
+    }
   }
+  set names $kept
 }
 puts "Scan by leaf: $restitched chains, links between leaves $before_links before, $after_links after, $removed link buffers removed"
 
