@@ -71,12 +71,34 @@ The top
 The top's build started at 07:28: floorplan 378.000 × 254.340 um
 (1.49:1), placement done at 07:43, clock stage at 07:58 with −16.7 ps
 setup at SS and +10.0 ps hold at FF in the flow's report (run 27's top
-at the same stage: +0.1 / +7.5 ps). It was in its global route when this
-record was last written. It cannot reach its routing, sign-off and checks
-before this session's end; the run goes on from its last finished stage
-in the next one. Its sign-off, the flat
-clock tree (review R28) and the project's checks on both levels are not
-yet run on this outline, and the pin-order file
-``doc/speke_det_pins.csv`` and the block's size in
-``doc/integration.rst`` still describe the first outline: both are
-written again from this run's routed top.
+at the same stage: +0.1 / +7.5 ps). The build was resumed in a later
+session from its global route (08:23 to 08:36).
+
+Its detailed route stopped while reading the guides:
+
+.. code-block:: text
+
+   [ERROR DRT-0222] Pin load_slew12592/Y is not visited by any guide
+
+``load_slew12592`` is a buffer that placement's ``repair_design`` put on
+a scan link, ahead of a second buffer, ``wire12591``, that fed the next
+flop's scan input. When the clock stage stitched the chains again in leaf
+order, it removed the buffers left driving nothing in name order, so
+``load_slew12592`` was judged while ``wire12591`` still hung on its
+output and kept, with no load, once ``wire12591`` went. The global router
+gave the one-pin net a guide to where the load had stood, and the
+detailed router stopped on it. Run 27's placement had no such string of
+two buffers (0 buffers removed).
+
+``flow/scan_restitch.tcl`` now repeats the removal until it finds none
+(d4f740c). The clock stage then removed 4 link buffers instead of 3,
+and the top's database holds no net with a driver and no load. The
+change restamped the tile's clock stage as well: the tile was built again
+from it on d4f740c (08:49 to 09:57, beside the top) and came out
+byte-identical to the first build (the same ``6_final.odb`` and netlist,
+the same views), since its restitch removes no buffer. Its sign-off of
+ca3f68f therefore stands for d4f740c. The top was built again from its
+clock stage (4_1_cts from 08:49, global route done at 09:19 with the
+same −228.1 ps at SS as before the change, on global-route estimates that
+put the launching flop of the residual path at 562 ps; run 27's read
+−100.5 ps there).
