@@ -98,7 +98,10 @@ from it on d4f740c (08:49 to 09:57, beside the top) and came out
 byte-identical to the first build (the same ``6_final.odb`` and netlist,
 the same views), since its restitch removes no buffer. Its sign-off of
 ca3f68f therefore stands for d4f740c. The top was built again from its
-clock stage (4_1_cts from 08:49, global route done at 09:19 with the
-same −228.1 ps at SS as before the change, on global-route estimates that
-put the launching flop of the residual path at 562 ps; run 27's read
-−100.5 ps there).
+clock stage (4_1_cts from 08:49, global route done at 09:19). On
+global-route estimates it reads −168.3 ps setup at SS and −109.8 ps hold
+at FF (−228.1 and −90.7 ps before the change; run 27: −100.5 and
+−19.8 ps). The worst path before the change was the residual stage's,
+from ``previous_exponent`` to ``w_prev_q``, launched by a flop whose
+clock those estimates put at 562 ps; the ECO stage repairs on the
+extraction instead.
