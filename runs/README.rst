@@ -422,6 +422,17 @@ estimate.
      - not routed
      - not counted
      - 378.0 × 254.3
+   * - `29 <29_eco_incremental.rst>`_
+     - speke_det
+     - 6
+     - ECO with kept wires on run 27's routed top (trial in a clone, 4 threads): detailed route stopped in pass 2 on DRT-1231, not converged
+     - −11.2 (repair's own)
+     - not read
+     - +10.0 (repair's own)
+     - not read
+     - 217 after pass 1
+     - not counted
+     - 391.8 × 261.9
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` (run 28, the derived outline) and
