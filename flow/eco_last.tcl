@@ -454,8 +454,11 @@ dict for {sta_net loads} $slow {
 puts "Slew on the extracted wires: [dict size $slow] nets over [format %.0f $slew_target] ps, $count buffered"
 
 # Routing again lengthens some nets, so slew and load keep 10% in hand
+# Taking a buffer out joins two nets' global routes, and inside the
+# incremental global route that stopped the repair (GRT-0703, run 28), so
+# the setup repair leaves the buffers in.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 # Useful skew at clock gates
 # An input such as chn_valid reaches a gate's enable through logic, and
@@ -499,7 +502,7 @@ foreach endpoint $endpoints {
   }
 }
 puts "Useful skew at clock gates: $count gates behind one more buffer"
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 
 eco_route $before "Last ECO" eco_last
 
