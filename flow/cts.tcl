@@ -81,12 +81,21 @@ set buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $tree_vt}]
 set root_nets {}
 set cluster_size 20
 set cluster_diameter 40
+set gate_clusters {}
 if {[llength $tiles]} {
   set cluster_size 16
   set cluster_diameter 30
   set root_nets [list -clk_nets [lmap port {clk hclk} {[[$block findBTerm $port] getNet] getName}]]
+
+  # The cloned gates count as macro sinks, which the builder groups by
+  # four over up to 176 um by default. On the derived outline that gave
+  # 106 groups, one H-tree level fewer than run 27's 117, and each
+  # level-3 buffer fed up to 13 leaf buffers over 88 to 263 um of wire,
+  # with 260 ps of slew at SS at their inputs (run 28). The gates are
+  # grouped like registers instead.
+  set gate_clusters [list -macro_clustering_size 8 -macro_clustering_max_diameter $cluster_diameter]
 }
-clock_tree_synthesis {*}$root_nets \
+clock_tree_synthesis {*}$root_nets {*}$gate_clusters \
   -root_buf BUFx12_ASAP7_75t_$tree_vt \
   -buf_list $buffers \
   -sink_clustering_enable \
