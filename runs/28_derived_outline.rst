@@ -105,3 +105,76 @@ at FF (−228.1 and −90.7 ps before the change; run 27: −100.5 and
 from ``previous_exponent`` to ``w_prev_q``, launched by a flop whose
 clock those estimates put at 562 ps; the ECO stage repairs on the
 extraction instead.
+
+The ECO stages
+~~~~~~~~~~~~~~
+
+.. list-table:: The top of run 28 by stage (the flow's figures, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Run 27 at the same stage
+   * - clock tree, placement estimates
+     - −16.7
+     - +10.0
+     - +0.1 / +7.5
+   * - global route, its estimates
+     - −168.3
+     - −109.8
+     - −100.5 / −19.8
+   * - ECO input, extracted
+     - −132.6
+     - −74.4
+     - −82.4 / −26.9
+   * - after the ECO's route (839 cells changed), extracted
+     - −235.3
+     - −49.8
+     - −129.5 / −41.5
+   * - swap (818 cells to SLVT)
+     - −137.3
+     - −49.8
+     - −31.0 / −41.5
+
+The detailed route took 82 minutes and ended with no violation. The
+last ECO's first step stopped in its setup repair, after it had
+buffered 77 of the 98 nets over 272 ps of slew on the extracted wires:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_last.tcl, 458 GRT-0703
+
+The repair's first move takes buffers out, and inside the incremental
+global route that joins two nets' routes. The same stop was met in the
+trial of run 29. The last ECO's setup repairs now keep their buffers
+(08192ea).
+
+The clock tree is the cause of the larger misses. The worst setup
+paths (residual stage 8, ``previous_exponent[0]`` to ``w_prev_q``, −108
+ps at the swap stage) start at a flop clocked 136 ps behind its
+level-3 buffer, where the routed top of run 27 had about 30:
+
+.. code-block:: text
+
+     13   54.92   32.11   38.13  326.76 ^ clkbuf_3_1_0_clk/Y (BUFx12_ASAP7_75t_SL)
+      4    8.92   33.09  136.08  462.83 ^ clkbuf_leaf_93_clk/Y (BUFx8_ASAP7_75t_SL)
+
+The five leaf buffers on the far side of ``clknet_3_1_0_clk`` see 252
+to 262 ps of slew at SS at their inputs, 3.3 to 4.1 kOhm from the
+driver. The tree builder treats the cloned clock gates as macro sinks
+and groups them by four over up to 176 um. On the derived outline that
+gave 106 groups against run 27's 117, the H-tree stopped at its third
+level (14 groups a region, under its stop of 15), and each level-3
+buffer fed up to 13 leaf buffers. Routed, the eight level-3 nets are 88
+to 263 um long (run 27's four-level tree: 13 to 85 um). The top's tree
+now groups the gates like registers, at most 8 within 30 um (b53fb39),
+and the top is built again from its clock stage as run 30. The tile's
+clock stage was restamped too and is built again beside it.
+
+Other misses at the swap stage: ``scan_in[36]`` to the scan input of
+``u_tile_6`` (−137.3 ps, a north tile fed from the south edge), where a
+hold buffer drives 50.1 fF over the spine with 250 ps of slew; the last
+ECO's slew repair on the extracted wires had started to buffer such nets
+when it stopped. Run 28's top gives no sign-off figure.
