@@ -153,8 +153,8 @@ trial of run 29. The last ECO's setup repairs now keep their buffers
 
 The clock tree is the cause of the larger misses. The worst setup
 paths (residual stage 8, ``previous_exponent[0]`` to ``w_prev_q``, −108
-ps at the swap stage) start at a flop clocked 136 ps behind its
-level-3 buffer, where the routed top of run 27 had about 30:
+ps at the swap stage) start at a flop whose leaf buffer switches 136 ps after its level-3
+buffer, against 31 ps on the capturing side:
 
 .. code-block:: text
 
