@@ -89,11 +89,12 @@ if {[llength $tiles]} {
 
   # The cloned gates count as macro sinks, which the builder groups by
   # four over up to 176 um by default. On the derived outline that gave
-  # 106 groups, one H-tree level fewer than run 27's 117, and each
-  # level-3 buffer fed up to 13 leaf buffers over 88 to 263 um of wire,
-  # with 260 ps of slew at SS at their inputs (run 28). The gates are
-  # grouped like registers instead.
-  set gate_clusters [list -macro_clustering_size 8 -macro_clustering_max_diameter $cluster_diameter]
+  # 106 groups, and the H-tree stopped a level earlier than run 27's
+  # with 117: each level-3 buffer fed up to 13 leaf buffers over 88 to
+  # 263 um of wire, with 260 ps of slew at SS at their inputs (run 28).
+  # The gates are grouped within 20 um, and the H-tree keeps at least
+  # four levels whatever the count.
+  set gate_clusters [list -macro_clustering_size 4 -macro_clustering_max_diameter 20 -num_static_layers 4]
 }
 clock_tree_synthesis {*}$root_nets {*}$gate_clusters \
   -root_buf BUFx12_ASAP7_75t_$tree_vt \
