@@ -414,12 +414,12 @@ estimate.
    * - `28 <28_derived_outline.rst>`_
      - speke_det
      - 6
-     - same run, top in placement at the session's end
+     - same run, top resumed from its global route; its detailed route stopped on a link buffer without load (DRT-0222), and built again from the clock stage on d4f740c, the last ECO stopped on GRT-0703; clock tree a level short
+     - −137.3 (swap stage)
      - not read
-     - not read
-     - not read
-     - not routed
-     - not routed
+     - −49.8 (swap stage)
+     - 0
+     - 0 (router)
      - not counted
      - 378.0 × 254.3
    * - `29 <29_eco_incremental.rst>`_
@@ -433,6 +433,17 @@ estimate.
      - 217 after pass 1
      - not counted
      - 391.8 × 261.9
+   * - `30 <30_gate_clusters.rst>`_
+     - speke_det
+     - 6
+     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); clock stage reached, routing running at the session's end
+     - −19.2 (tree, placement estimates)
+     - not read
+     - +9.9 (tree, placement estimates)
+     - not routed
+     - not routed
+     - not counted
+     - 378.0 × 254.3
 
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` (run 28, the derived outline) and

@@ -1,0 +1,81 @@
+Run 30: the top's clock tree with the gates grouped closer
+==========================================================
+
+Run 28's top missed setup by up to 137 ps at its swap stage, and its
+worst spine paths started at flops whose leaf buffers saw 252 to 262 ps
+of slew at SS. The tree builder treats the cloned clock gates as macro
+sinks and by default groups them by four over up to 176 um. On the
+derived outline that gave 106 groups, the H-tree of ``clk`` stopped at
+its third level with 14 groups a region, and each level-3 buffer fed up
+to 13 leaf buffers over 88 to 263 um of routed wire (run 28's record has
+the paths).
+
+The change
+----------
+
+``flow/cts.tcl`` now passes the top's tree builder
+``-macro_clustering_size 4 -macro_clustering_max_diameter 20
+-num_static_layers 4`` (3b91645). A first setting, eight gates within
+30 um as for registers, gave only 56 groups and an H-tree of two levels,
+so that clock stage was stopped as soon as its log showed the tree.
+
+Run 30 builds run 28's top again from its clock stage on 3b91645, with
+``THREADS=8``. Since ``flow/cts.tcl`` is one of the tile's scripts too,
+the tile is built again from its clock stage beside it; the change
+touches the top alone.
+
+At the clock stage
+------------------
+
+.. list-table:: The ``clk`` tree at the top's clock stage
+   :header-rows: 1
+
+   * - Figure
+     - Run 27
+     - Run 28
+     - Run 30
+   * - gate groups (sinks after grouping)
+     - 117
+     - 106
+     - 114
+   * - H-tree levels, groups a region at the last
+     - 4, 8
+     - 3, 14
+     - 4, 8
+   * - level-3 nets, largest / median half-perimeter of their sinks
+     - 33.3 / 24.8 um
+     - 117.3 / 92.2 um
+     - 45.9 / 35.1 um
+   * - leaf nets, largest / median half-perimeter
+     - 117.1 / 15.1 um
+     - 99.7 / 17.5 um
+     - 87.2 / 15.0 um
+   * - flop arrivals at SS, placement estimates
+     - 389.5 to 514.8 ps
+     - 372.6 to 583.5 ps
+     - 391.6 to 628.6 ps
+   * - setup at SS / hold at FF after the tree's repair
+     - +0.1 / +7.5 ps
+     - −16.7 / +10.0 ps
+     - −19.2 / +9.9 ps
+
+The half-perimeters of runs 27 and 28 are read on their routed
+databases, run 30's on the clock stage's. The H-tree of ``clk`` is back
+to four levels, with level-3 nets of run 27's length. The H-tree keeps
+going at 15 groups a region (as in run 27) and stops at 14, so whether
+``-num_static_layers 4`` did anything is not seen: the register tree
+``clk_regs`` stopped at its second level, as in runs 27 and 28.
+
+The latest flop on placement estimates, the output register
+``pe_re[6]``, now reads 628.6 ps, over the 595 ps of the insertion
+budget. Those estimates put every clock wire on M5, and the routed top
+is what ``scripts/clock_tree.sh`` judges; it is to be read there.
+
+Not yet run
+-----------
+
+The top's global and detailed routes, its ECO stages, sign-off and the
+project's checks had not run when this record was written. The run goes
+on from its last finished stage in the next session. Whether the leaf
+slew and the residual paths of run 28 are mended is judged on the
+extraction of the routed top.
