@@ -400,3 +400,31 @@ Rows R14 to R18 come from a second reading of the plan.
        (``scripts/density_map.tcl`` on the placed and routed tile, in
        ``runs/det_tile_density.txt``; the global route's congestion
        report).
+   * - R31
+     - The top's clock tree lost a level on the derived outline. The tree
+       builder groups the cloned clock gates by four over up to 176 um
+       by default, which gave 106 groups, and its H-tree stopped at the
+       third level. Each level-3 buffer then fed up to 13 leaf buffers
+       over 88 to 263 um of routed wire, the far leaves saw 252 to 262 ps
+       of slew at SS, and the residual stage's paths missed setup by up
+       to 108 ps at the swap stage (run 28).
+     - serious
+     - Mended in 3b91645 at the clock stage: the top's gates are grouped
+       by four within 20 um, which gives 114 groups, a four-level H-tree
+       and level-3 nets of at most 45.9 um before routing (run 30). The
+       routed figures are not yet read.
+     - Run 28 (paths and leaf slew on the extraction of the swap stage,
+       wire lengths by level); run 30 (the clock stage's log and the
+       sinks' spread by level).
+   * - R32
+     - Two flow stops on the derived outline's top. The scan restitch
+       left a link buffer without load when a link ran through two
+       buffers, and the detailed router stopped on it (DRT-0222). The
+       last ECO's setup repair took a buffer out inside the incremental
+       global route and stopped (GRT-0703).
+     - serious
+     - Mended in d4f740c (the restitch repeats its search for unloaded
+       buffers) and 08192ea (the last ECO's setup repairs keep their
+       buffers). The tile, rebuilt on d4f740c, came out byte-identical.
+     - Run 28 (both stops, and the clock stage's count of removed
+       buffers, 4 against 3); run 29 (GRT-0703 in the trial's ECO).
