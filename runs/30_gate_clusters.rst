@@ -21,8 +21,9 @@ so that clock stage was stopped as soon as its log showed the tree.
 
 Run 30 builds run 28's top again from its clock stage on 3b91645, with
 ``THREADS=8``. Since ``flow/cts.tcl`` is one of the tile's scripts too,
-the tile is built again from its clock stage beside it; the change
-touches the top alone.
+the tile was built again from its clock stage beside it (12:27 to
+13:29). It came out byte-identical to run 28's (the same ``6_final.odb``
+and netlist, the same views), since the change touches the top alone.
 
 At the clock stage
 ------------------
