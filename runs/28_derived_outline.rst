@@ -38,6 +38,10 @@ The tile
        tile's rows of ``runs/signoff.csv``, so that the tile's sign-off in
        this ``make signoff`` compares its record with them
 
+The flow's own final report on the tile (``6_final_setup.txt`` and
+``6_final_hold.txt``) reads +11.64 ps of setup at SS and +7.35 ps of
+hold at FF, within 0.1 and 1.4 ps of sign-off's figures.
+
 The tile on the derived outline signs off with the same margins as the
 first outline's (+11.9 / +9.3 ps in run 27) and passes the utilization
 check, so the pending row ``utilization`` is removed.
