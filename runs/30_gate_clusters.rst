@@ -72,11 +72,26 @@ The latest flop on placement estimates, the output register
 budget. Those estimates put every clock wire on M5, and the routed top
 is what ``scripts/clock_tree.sh`` judges; it is to be read there.
 
+Routing
+-------
+
+The global route (530 s) reads −197.1 ps of setup at SS and −52.2 ps of
+hold at FF on its own estimates (run 28: −168.3 and −109.8 ps). The
+detailed route took 77 minutes and ends with no violation. On its
+extraction the ECO stage starts from −191.6 ps of setup at SS and
+−52.7 ps of hold at FF (run 28: −132.6 and −74.4 ps). The worst paths
+are now inside the residual stage, from ``rho_out[6]`` to
+``low_part_i[13..15]`` (−191.6 to −96.2 ps), where an AO21x1 and an
+AOI21x1 drive 20.7 and 18.2 fF with 227 and 199 ps of slew and the
+launching flop's clock arrives 65 ps after the capturing one's, then
+``scaled_z_q[15]`` and ``previous_exponent[0]`` to ``w_prev_q`` (−82 to
+−73 ps). The ECO's slew repair and setup repair work on these next.
+
 Not yet run
 -----------
 
-The top's global and detailed routes, its ECO stages, sign-off and the
-project's checks had not run when this record was written. The run goes
+The top's ECO stages, sign-off and the project's checks had not run
+when this record was written. The run goes
 on from its last finished stage in the next session. Whether the leaf
 slew and the residual paths of run 28 are mended is judged on the
 extraction of the routed top.

@@ -436,12 +436,12 @@ estimate.
    * - `30 <30_gate_clusters.rst>`_
      - speke_det
      - 6
-     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); clock stage reached, routing running at the session's end
-     - −19.2 (tree, placement estimates)
+     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); routed, ECO running at the session's end
+     - −191.6 (ECO input, extracted)
      - not read
-     - +9.9 (tree, placement estimates)
-     - not routed
-     - not routed
+     - −52.7 (ECO input, extracted)
+     - 0
+     - 0 (router)
      - not counted
      - 378.0 × 254.3
 
