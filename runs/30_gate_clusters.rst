@@ -87,11 +87,46 @@ launching flop's clock arrives 65 ps after the capturing one's, then
 ``scaled_z_q[15]`` and ``previous_exponent[0]`` to ``w_prev_q`` (−82 to
 −73 ps). The ECO's slew repair and setup repair work on these next.
 
-Not yet run
------------
+The ECO stages
+--------------
 
-The top's ECO stages, sign-off and the project's checks had not run
-when this record was written. The run goes
-on from its last finished stage in the next session. Whether the leaf
-slew and the residual paths of run 28 are mended is judged on the
-extraction of the routed top.
+The run went on in the next session from its routing stage, with the
+same build and ``THREADS=8``.
+
+.. list-table:: The top of run 30 by stage (the flow's figures, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Run 28 at the same stage
+   * - ECO input, extracted
+     - −191.6
+     - −52.7
+     - −132.6 / −74.4
+   * - ECO repair, its own figures at its end
+     - +1.0
+     - +10.1
+     - not kept
+   * - after the ECO's route (528 cells changed), extracted
+     - −97.6
+     - −30.1
+     - −235.3 / −49.8
+   * - swap (502 cells to SLVT)
+     - −44.0
+     - −30.1
+     - −137.3 / −49.8
+
+The ECO stage took 89 minutes, 69 of them in its detailed route, which
+ends with no violation. Its slew repair buffered 40 nets and its setup
+repair took 48 buffers out, resized 169 cells (123 of them to a faster
+threshold) and inserted 14 buffers. The residual stage's paths are
+mended by these physical changes: ``rho_out[5]`` to ``low_part_i[14]``
+reads +4.8 ps after the swap (−191.6 ps at the ECO input). After the
+swap, the misses are input paths of the channel port: ``chn_data[31]``
+into ``u_chn_feeder.g_entry[0].beat_q[31]`` at −44.0 ps of setup, and
+``chn_data[114]``, ``[104]``, ``[67]`` and others at −22.6 to −30.1 ps
+of hold at FF. These port registers sit 98 ps from the mean clock
+arrival on the routed top (``scripts/clock_tree.sh`` on the ECO
+input, SS: skew 157.8 ps, insertion 548.1 ps at ``pe_re[6]``, under the
+595 ps budget). The last ECO repairs on its own extraction from here.
