@@ -436,12 +436,23 @@ estimate.
    * - `30 <30_gate_clusters.rst>`_
      - speke_det
      - 6
-     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); routed, ECO running at the session's end
-     - −191.6 (ECO input, extracted)
+     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); routed, its ECO and swap stages on the next session (the residual stage mended physically), last ECO running
+     - −44.0 (swap stage)
      - not read
-     - −52.7 (ECO input, extracted)
+     - −30.1 (swap stage)
      - 0
      - 0 (router)
+     - not counted
+     - 378.0 × 254.3
+   * - `31 <31_booth_trial.rst>`_
+     - speke_det
+     - 6
+     - residual stage 11 in Booth digits (trial on branch ``residual-mend``, not merged), top from synthesis, stopped after its global route
+     - −168.7 (global route, estimates)
+     - not read
+     - +8.1 (clock stage)
+     - not routed
+     - not routed
      - not counted
      - 378.0 × 254.3
 

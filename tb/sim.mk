@@ -18,8 +18,11 @@ SIM_BENCH := $(filter-out tb/$(SIM_TOP).sv tb/$(SIM_TILE_TOP).sv,$(sort $(wildca
 SIM_TESTS := workload qpsk qam16 backpressure dn_withheld rst_n hresetn cfg_change \
              partial_first up_reset dn_reset edge
 
+# Verilator 5.046's lifetime pass can lose a write made under a timing control in a
+# nested loop or branch and fold the variable's older constant into later reads, so an
+# error count could read 0. -fno-life turns that pass off and nothing else.
 SIM_COMMON_FLAGS := --binary --timing --assert -Wno-fatal --timescale 1ns/1ps \
-                    -j $(SIM_JOBS) -O2 -CFLAGS -O2
+                    -j $(SIM_JOBS) -O2 -fno-life -CFLAGS -O2
 SIM_VERILATOR_FLAGS := $(SIM_COMMON_FLAGS) --top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj -o V$(SIM_TOP)
 SIM_TILE_FLAGS := $(SIM_COMMON_FLAGS) --top-module $(SIM_TILE_TOP) -Mdir $(SIM_DIR)/tile_obj -o V$(SIM_TILE_TOP)
 
