@@ -428,3 +428,17 @@ Rows R14 to R18 come from a second reading of the plan.
        buffers). The tile, rebuilt on d4f740c, came out byte-identical.
      - Run 28 (both stops, and the clock stage's count of removed
        buffers, 4 against 3); run 29 (GRT-0703 in the trial's ECO).
+   * - R33
+     - The bench simulator's lifetime pass (Verilator 5.046) loses a write
+       made under a timing control inside a nested loop or a branch, and
+       later reads get the variable's older constant. An error count
+       written that way would read 0 and a failing bench would pass. A
+       bench that counts inside nested loops counted 0 of 33,554,432
+       checks (run 31).
+     - serious
+     - The benches are built with ``-fno-life``, which turns that pass
+       off. Built without it, every run of both benches gave the same log,
+       and a trace of the pass showed no change to a count, an expected
+       value or the pass decision.
+     - Run 31 (the 14-line case, the trace, and both benches' logs with
+       and without the flag); every bench run since 5f875a2.
