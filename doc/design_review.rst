@@ -441,4 +441,4 @@ Rows R14 to R18 come from a second reading of the plan.
        and a trace of the pass showed no change to a count, an expected
        value or the pass decision.
      - Run 31 (the 14-line case, the trace, and both benches' logs with
-       and without the flag); every bench run since 5f875a2.
+       and without the flag); every run of ``tb/sim.mk`` since 5f875a2.
