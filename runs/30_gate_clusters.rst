@@ -130,3 +130,46 @@ of hold at FF. These port registers sit 98 ps from the mean clock
 arrival on the routed top (``scripts/clock_tree.sh`` on the ECO
 input, SS: skew 157.8 ps, insertion 548.1 ps at ``pe_re[6]``, under the
 595 ps budget). The last ECO repairs on its own extraction from here.
+
+The last ECO
+------------
+
+.. list-table:: The top of run 30 in its last ECO (the flow's figures, extracted, ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS
+     - Hold at FF
+   * - input (the swap stage)
+     - −44.0
+     - −30.1
+   * - first step: clock, slew and setup repaired and routed
+     - +13.9
+     - −31.5
+   * - second step: 246 hold buffers on the last clock route, routed again (finish stage)
+     - −122.8
+     - −17.6
+
+The first step (68 minutes) buffered 35 of 41 nets over 272 ps of slew
+on the extracted wires and mended setup, to +13.9 ps at SS. Its
+port-register step found 469 port registers with the worst 94.9 ps from
+the mean arrival and could move none of the ``u_chn_feeder`` beat
+registers nearer the mean (95.1 ps after it). The second step (103
+minutes) repaired hold at FF on the extraction of the last clock route,
+with 246 hold buffers on 79 endpoints, 759 new cells in all, and routed
+every net again.
+
+Its finish stage misses setup at SS on 20 channel input paths, from
+``chn_data[30]`` and ``chn_data[51]`` into both beat registers
+(−122.8 to −119.4 ps), then ``chn_data[96]``, ``[5]``, ``[100]`` and
+others (−76.2 to −55.8 ps). Each runs through the hold buffers of the
+second step: on ``chn_data[30]`` a BUFx2 drives 35.4 fF at 184 ps of
+slew and the next buffer takes 170 ps, and the capturing flop's clock
+comes 46 ps before the reference register's. Hold at FF still misses
+by up to 17.6 ps on other channel bits (``chn_data[115]``, ``[124]``,
+``[111]``). The input window of these registers (450 ps of input delay
+at SS from the reference arrival, and the hold need at FF) is narrowed
+by their clock, which sits up to 95 ps from the mean, and a hold buffer
+sized at FF costs about twice its delay at SS. The top is not signed off
+on this build; the cause is the clock arrival of the port registers
+(issue class 3), not the residual stage.

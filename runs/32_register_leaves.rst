@@ -79,3 +79,23 @@ registers (``u_smp_feeder.ready_q``, ``in_re``, ``antenna``), at 535 ps.
 The figures are those of the clock stage; the run goes on through its
 routing and ECO stages, and the routed skew and port registers are judged
 there.
+
+The channel's beat registers (``u_chn_feeder.g_entry[*].beat_q``), whose
+input paths failed run 30's finish stage, hang on cloned clock gates, not
+on the register tree; at the clock stage they span 447.7 to 474.5 ps in
+run 30 and 447.2 to 473.9 ps in run 32. This change moves them only
+through the mean that the port budgets count from, so whether their
+input window opens is read on run 32's routed top.
+
+Routing
+-------
+
+The global route took 546 s and the detailed route 90 minutes (beside
+run 30's last ECO), ending with no violation. The ECO stage starts from
+−165.3 ps of setup at SS (``rho_out[3]`` to ``low_part_i[15]``, the
+residual stage as in run 30, then ``u_up_link_rx.stored_q[0]`` into the
+priority gate's clones at −114.5 ps) and −89.8 ps of hold at FF, on
+shift registers of the loop scheduler (``stage_slot``, ``stage_iter``,
+``stage_row``) and ``cfg_noise`` into ``u_ahb_regs.reload_q`` (run 30:
+−191.6 and −52.7 ps). The larger hold miss is new; whether it comes from
+the deeper register tree is to be read on the routed clock arrivals.

@@ -436,10 +436,10 @@ estimate.
    * - `30 <30_gate_clusters.rst>`_
      - speke_det
      - 6
-     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); routed, its ECO and swap stages on the next session (the residual stage mended physically), last ECO running
-     - −44.0 (swap stage)
+     - run 28's top again from its clock stage, the cloned gates grouped within 20 um (3b91645); ECO and swap stages mend the residual stage physically; the last ECO's hold buffers on channel inputs miss setup (finish stage, not signed off)
+     - −122.8 (finish stage; +13.9 after the last ECO's first step)
      - not read
-     - −30.1 (swap stage)
+     - −17.6 (finish stage)
      - 0
      - 0 (router)
      - not counted
@@ -453,6 +453,17 @@ estimate.
      - +8.1 (clock stage)
      - not routed
      - not routed
+     - not counted
+     - 378.0 × 254.3
+   * - `32 <32_register_leaves.rst>`_
+     - speke_det
+     - 6
+     - run 30's placed top from its clock stage with register leaves of 8 within 20 um (branch ``regs-tree``, bdae231); routed, in its ECO stage at the session's end
+     - −165.3 (ECO input, extracted)
+     - not read
+     - −89.8 (ECO input, extracted)
+     - 0
+     - 0 (router)
      - not counted
      - 378.0 × 254.3
 
