@@ -173,3 +173,39 @@ by their clock, which sits up to 95 ps from the mean, and a hold buffer
 sized at FF costs about twice its delay at SS. The top is not signed off
 on this build; the cause is the clock arrival of the port registers
 (issue class 3), not the residual stage.
+
+Sign-off's timing check alone (``signoff run --only slack``, 5 minutes)
+on the finish stage reads setup at SS −119.4 ps on the same path
+(``chn_data[30]``, 27 of 12,005 endpoints) and hold at FF −15.9 ps
+(``chn_data[115]``, 9 endpoints): 3.4 and 1.7 ps from the flow's own
+figures (class 1 asks within 5 ps). It also misses setup at TT by
+16.4 ps on 4 endpoints and hold at SS and TT by 1.6 and 10.6 ps, in both
+modes. The whole sign-off was not run on this build.
+
+``scripts/clock_tree.sh`` on the finish stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (limit 595 ps)
+     - Flat skew (limit 100 ps)
+     - Port registers on ``clk`` from the mean (limit 45 ps)
+   * - SS
+     - 541.7 ps at ``pe_re[6]``
+     - 148.1 ps
+     - 93.3 ps at ``u_smp_feeder.beat_data[26]``
+   * - TT
+     - 434.9 ps
+     - 129.5 ps
+     - 85.9 ps
+   * - FF
+     - 373.2 ps
+     - 117.9 ps
+     - 81.5 ps
+
+The top's own flops span 393.6 to 541.7 ps at SS and the tiles' 406.3 to
+468.3 ps; the earliest top flop is ``u_smp_feeder.g_slot_re[1].re_q[5]``
+and the latest are register-tree flops at the die edges, which run 32
+addresses. The tile's own spread (62.0 ps at SS) is within the target,
+so the flat skew is now the top's.
