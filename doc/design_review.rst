@@ -442,3 +442,20 @@ Rows R14 to R18 come from a second reading of the plan.
        value or the pass decision.
      - Run 31 (the 14-line case, the trace, and both benches' logs with
        and without the flag); every run of ``tb/sim.mk`` since 5f875a2.
+   * - R34
+     - On the derived outline the top's register tree stops at its second
+       level (42 leaves of up to 16 registers within 30 um), and the port
+       registers at the die edges come last: up to 629 ps at SS at the
+       clock stage, and 93.3 ps from the mean arrival on the routed top
+       (limit 45). The last ECO's hold buffers on the channel inputs,
+       whose beat registers sit on cloned gates up to 95 ps from the
+       mean, then cost up to 122.8 ps of setup at SS (run 30).
+     - serious
+     - Open. On branch ``regs-tree`` (bdae231) the top's registers go
+       into leaves of 8 within 20 um, which gives three levels and
+       registers at 447 to 535 ps at the clock stage (run 32). That
+       change does not move the channel's beat registers, which are
+       behind cloned gates.
+     - Run 30 (``scripts/clock_tree.sh`` and sign-off's slack check on
+       the finish stage); run 32 (the clock stage; routed figures not yet
+       read).
