@@ -470,7 +470,8 @@ estimate.
 The layout pictures of the latest placement of each level are
 ``det_tile_place.png`` (run 28, the derived outline) and
 ``speke_det_place.png`` (run 21), and of the routed levels
-``det_tile_routed.png`` (run 28) and ``speke_det_routed.png`` (run 24).
+``det_tile_routed.png`` (run 28) and ``speke_det_routed.png`` (run 30's
+finish stage on the derived outline, not signed off).
 ``det_tile_signoff.txt`` and ``speke_det_signoff.txt`` hold the summary
 lines of the last whole sign-off run of each level (the tile: run 28; the
 top: run 24), and ``speke_det_flat_timing.txt`` an excerpt of the flat
