@@ -209,3 +209,11 @@ The top's own flops span 393.6 to 541.7 ps at SS and the tiles' 406.3 to
 and the latest are register-tree flops at the die edges, which run 32
 addresses. The tile's own spread (62.0 ps at SS) is within the target,
 so the flat skew is now the top's.
+
+``scripts/flat_timing.sh`` on the finish stage (FLAT TIMING FAIL, 2):
+every stage of the 16-cycle path and every tile's accumulator loop
+passes at SS and FF (worst stage setup +11.5 ps at SS in stage 14, worst
+hold +8.4 ps at FF in stage 9; loops +65.9 / +29.3 ps), and the whole
+top misses on the same channel inputs as sign-off, setup −134.9 ps at SS
+and hold −16.7 ps at FF. The residual stage's 11 and 12 read +32.6 and
++31.8 ps of setup at SS over both levels.
