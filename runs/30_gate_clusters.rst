@@ -23,7 +23,10 @@ Run 30 builds run 28's top again from its clock stage on 3b91645, with
 ``THREADS=8``. Since ``flow/cts.tcl`` is one of the tile's scripts too,
 the tile was built again from its clock stage beside it (12:27 to
 13:29). It came out byte-identical to run 28's (the same ``6_final.odb``
-and netlist, the same views), since the change touches the top alone.
+and netlist, the same views), since the change touches the top alone. That tile build started at 12:27 on b53fb39's ``flow/cts.tcl``,
+which 3b91645 changed again (top only, 12:43), so the tile's clock stage
+is due again on 3b91645; its run was started at 19:45 in the next
+session and stopped, and the tile views of 12:27 stand for this run.
 
 At the clock stage
 ------------------
