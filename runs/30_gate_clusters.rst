@@ -25,8 +25,9 @@ the tile was built again from its clock stage beside it (12:27 to
 13:29). It came out byte-identical to run 28's (the same ``6_final.odb``
 and netlist, the same views), since the change touches the top alone. That tile build started at 12:27 on b53fb39's ``flow/cts.tcl``,
 which 3b91645 changed again (top only, 12:43), so the tile's clock stage
-is due again on 3b91645; its run was started at 19:45 in the next
-session and stopped, and the tile views of 12:27 stand for this run.
+was due again on 3b91645. Built again from its clock stage on 3b91645
+in the next session (20:15 to 21:13), the tile came out byte-identical
+once more (the same ``6_final.odb`` and views).
 
 At the clock stage
 ------------------
